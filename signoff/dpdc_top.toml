@@ -1,5 +1,5 @@
 # Bornholm-DPDC top level sign-off
-include = "signoff/dpdc_top.limits.toml"
+include = ["signoff/dpdc_top.limits.toml", "signoff/dpdc_top.bumps.toml"]
 design = "design.json"
 patience = 4
 

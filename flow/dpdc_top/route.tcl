@@ -5,9 +5,11 @@ source flow/dpdc_top/settings.tcl
 
 # Stop when global routing left overflow
 # The detailed router would spend hours in the congested regions and still leave violations there.
-set congestion_report $::env(BUILD)/reports/global_route_congestion.rpt
-if {[file exists $congestion_report] && [file size $congestion_report] > 0} {
-  error "global routing left overflow, listed in $congestion_report"
+foreach stage {global_route shift_hold} {
+  set congestion_report $::env(BUILD)/reports/${stage}_congestion.rpt
+  if {[file exists $congestion_report] && [file size $congestion_report] > 0} {
+    error "global routing left overflow, listed in $congestion_report"
+  }
 }
 
 read_db $::env(IN_DB)

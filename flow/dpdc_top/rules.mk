@@ -49,7 +49,9 @@ $(eval $(call openroad_stage,dpdc_top,cts,build/dpdc_top/3_chains.odb,build/dpdc
   $(TOP_TIMING) $(CHAN_VIEWS) flow/common/load_corners.tcl flow/common/flow_sdc.tcl flow/common/clock_report.tcl))
 $(eval $(call openroad_stage,dpdc_top,global_route,build/dpdc_top/4_cts.odb,build/dpdc_top/5_1_global_route.odb,\
   $(TOP_TIMING) $(CHAN_VIEWS) flow/common/load_corners.tcl flow/common/flow_sdc.tcl flow/common/clock_report.tcl))
-$(eval $(call openroad_stage,dpdc_top,route,build/dpdc_top/5_1_global_route.odb,build/dpdc_top/5_route.odb))
+$(eval $(call openroad_stage,dpdc_top,shift_hold,build/dpdc_top/5_1_global_route.odb,build/dpdc_top/5_2_shift_hold.odb,\
+  $(TOP_TIMING) $(CHAN_VIEWS) flow/common/load_corners.tcl))
+$(eval $(call openroad_stage,dpdc_top,route,build/dpdc_top/5_2_shift_hold.odb,build/dpdc_top/5_route.odb))
 $(eval $(call openroad_stage,dpdc_top,final,build/dpdc_top/5_route.odb,build/dpdc_top/6_final.odb))
 
 # Routing runs take more threads, and only for themselves
@@ -57,8 +59,9 @@ build/dpdc_top/5_1_global_route.odb build/dpdc_top/5_route.odb: \
   private OPENROAD := openroad -exit -no_init -threads $(ROUTE_THREADS)
 
 # Build the partition's views before any layout stage reads them
-TOP_LAYOUT_STAGES := floorplan pdn scan global_place place chains cts global_route route final
-TOP_LAYOUT_DBS := 2_floorplan 2_pdn 2_scan 3_1_global_place 3_place 3_chains 4_cts 5_1_global_route 5_route 6_final
+TOP_LAYOUT_STAGES := floorplan pdn scan global_place place chains cts global_route shift_hold route final
+TOP_LAYOUT_DBS := 2_floorplan 2_pdn 2_scan 3_1_global_place 3_place 3_chains 4_cts 5_1_global_route 5_2_shift_hold \
+  5_route 6_final
 $(foreach stage,$(TOP_LAYOUT_STAGES),build/dpdc_top/stamps/$(stage).sha): $(CHAN_VIEWS)
 
 $(foreach db,$(TOP_LAYOUT_DBS),build/dpdc_top/$(db).odb): export MACRO_LEFS := $(TOP_MACRO_LEFS)
@@ -87,7 +90,7 @@ build/dpdc_top/reports/%.png: build/dpdc_top/%.odb flow/dpdc_top/image.py
 
 # Stage targets
 .PHONY: synth-dpdc_top floorplan-dpdc_top pdn-dpdc_top scan-dpdc_top global_place-dpdc_top place-dpdc_top \
-  chains-dpdc_top cts-dpdc_top global_route-dpdc_top route-dpdc_top final-dpdc_top clean-dpdc_top
+  chains-dpdc_top cts-dpdc_top global_route-dpdc_top shift_hold-dpdc_top route-dpdc_top final-dpdc_top clean-dpdc_top
 synth-dpdc_top: build/dpdc_top/1_synth.v
 floorplan-dpdc_top: build/dpdc_top/2_floorplan.odb
 pdn-dpdc_top: build/dpdc_top/2_pdn.odb
@@ -97,8 +100,9 @@ place-dpdc_top: build/dpdc_top/3_place.odb build/dpdc_top/reports/place.png
 chains-dpdc_top: build/dpdc_top/3_chains.odb
 cts-dpdc_top: build/dpdc_top/4_cts.odb build/dpdc_top/reports/4_cts.png
 global_route-dpdc_top: build/dpdc_top/5_1_global_route.odb build/dpdc_top/reports/5_1_global_route.png
+shift_hold-dpdc_top: build/dpdc_top/5_2_shift_hold.odb
 route-dpdc_top: build/dpdc_top/5_route.odb build/dpdc_top/reports/5_route.png
-final-dpdc_top: build/dpdc_top/6_final.odb
+final-dpdc_top: build/dpdc_top/6_final.odb build/dpdc_top/6_final.gds build/dpdc_top/reports/6_final.png
 
 clean-dpdc_top:
 	rm -rf build/dpdc_top build/orfs/dpdc_top
@@ -109,3 +113,89 @@ CI_TARGETS += ci-early-dpdc_top
 
 ci-early-dpdc_top: build/dpdc_top/1_synth.v
 	signoff run signoff/dpdc_top.toml --early $<
+
+# GDS
+# The SRAM views have no layout, so their cells stay empty in the stream (GDS_ALLOW_EMPTY); the
+# partition's cell comes from its own GDS. KLayout reads the LEF paths of its technology file from the
+# DEF's folder, so the file is made for that folder.
+TOP_LEFS = $(PLATFORM_DIR)/lef/asap7_tech_1x_201209.lef \
+  $(foreach vt,L R SL,$(PLATFORM_DIR)/lef/asap7sc7p5t_28_$(vt)_1x_220121a.lef) $(TOP_MACRO_LEFS)
+TOP_GDS_IN = $(foreach vt,L R SL,$(PLATFORM_DIR)/gds/asap7sc7p5t_28_$(vt)_220121a.gds) $(CHAN_HANDOFF)/dpdc_chan.gds
+
+build/dpdc_top/stamps/gds.sha: build/dpdc_top/6_final.odb $(CHAN_HANDOFF)/dpdc_chan.gds FORCE
+	@scripts/stamp.sh dpdc_top/gds build/dpdc_top/6_final.def $(CHAN_HANDOFF)/dpdc_chan.gds \
+	  $(CHAN_HANDOFF)/dpdc_chan.lef $(PLATFORM_DIR)/KLayout/asap7.lyt
+
+build/dpdc_top/6_final.gds: build/dpdc_top/stamps/gds.sha
+	@echo "gds: dpdc_top with KLayout, log build/dpdc_top/logs/gds.log"
+	@python3 $(FLOW_HOME)/util/generate_klayout_tech.py --template $(PLATFORM_DIR)/KLayout/asap7.lyt \
+	  --output build/dpdc_top/klayout.lyt --lef-files $(TOP_LEFS) --reference-dir build/dpdc_top
+	@GDS_ALLOW_EMPTY='fake.*' klayout -zz -rd design_name=dpdc_top -rd in_def=build/dpdc_top/6_final.def \
+	  -rd in_files="$(TOP_GDS_IN)" -rd seal_file= -rd layer_map= -rd out_file=$@ \
+	  -rd tech_file=build/dpdc_top/klayout.lyt -r $(FLOW_HOME)/util/def2stream.py \
+	  > build/dpdc_top/logs/gds.log 2>&1 || { tail -20 build/dpdc_top/logs/gds.log; echo "gds: FAILED"; exit 1; }
+	@! grep -iE "error|warning" build/dpdc_top/logs/gds.log | grep -v "DEF UNITS does not match reader DBU" \
+	  | grep -vE "LEF Cell 'fake(ram_256x(128|64)|regfile_128x64)' ignored" \
+	  || { echo "gds: FAILED on the lines above"; exit 1; }
+	@echo "gds: wrote $@"
+
+# Hand-off views of the top
+# The same rules as the partition's: timing views from an SDC without set_driving_cell, one corner
+# a session, and one SPEF, since ASAP7 has one set of extraction rules.
+TOP_HANDOFF := build/handoff/dpdc_top
+
+build/dpdc_top/dpdc_top.abstract.sdc: constraints/dpdc_top.func.sdc
+	grep -v '^set_driving_cell' $< > $@
+
+build/dpdc_top/stamps/abstract.sha: build/dpdc_top/6_final.odb FORCE
+	@scripts/stamp.sh dpdc_top/abstract build/dpdc_top/6_final.odb flow/common/abstract.tcl flow/dpdc_top/settings.tcl
+
+$(TOP_HANDOFF)/dpdc_top.lef: build/dpdc_top/stamps/abstract.sha
+	@echo "abstract: dpdc_top, log build/dpdc_top/logs/abstract.log"
+	@mkdir -p $(TOP_HANDOFF)
+	@LEVEL=dpdc_top BUILD=build/dpdc_top IN_DB=build/dpdc_top/6_final.odb OUT_DB=$@ \
+	  $(OPENROAD) flow/common/abstract.tcl 2>&1 | tee build/dpdc_top/logs/abstract.log | { $(PROGRESS); } \
+	  || { tail -20 build/dpdc_top/logs/abstract.log; echo "abstract: FAILED"; exit 1; }
+	@test -s $@ || { echo "abstract: wrote no $@"; exit 1; }
+
+define top_timing_model
+build/dpdc_top/stamps/timing_model_$(1).sha: build/dpdc_top/6_final.odb build/dpdc_top/dpdc_top.abstract.sdc FORCE
+	@scripts/stamp.sh dpdc_top/timing_model_$(1) build/dpdc_top/6_final.odb build/dpdc_top/6_final.spef \
+	  build/dpdc_top/dpdc_top.abstract.sdc flow/common/timing_model.tcl flow/dpdc_top/settings.tcl \
+	  $(CHAN_HANDOFF)/dpdc_chan_$(1).lib
+
+$(TOP_HANDOFF)/dpdc_top_$(1).lib: build/dpdc_top/stamps/timing_model_$(1).sha
+	@echo "timing_model: dpdc_top at $(1), log build/dpdc_top/logs/timing_model_$(1).log"
+	@mkdir -p $(TOP_HANDOFF)
+	@LEVEL=dpdc_top BUILD=build/dpdc_top CORNER=$(1) IN_DB=build/dpdc_top/6_final.odb OUT_LIB=$$@ \
+	  MACRO_LEFS="$(TOP_MACRO_LEFS)" MACRO_LIBS="$(TOP_MACRO_LIBS)" \
+	  SDC=build/dpdc_top/dpdc_top.abstract.sdc $(OPENROAD) flow/common/timing_model.tcl 2>&1 \
+	  | tee build/dpdc_top/logs/timing_model_$(1).log | { $(PROGRESS); } \
+	  || { tail -20 build/dpdc_top/logs/timing_model_$(1).log; echo "timing_model: FAILED"; exit 1; }
+	@test -s $$@ || { echo "timing_model: wrote no $$@"; exit 1; }
+
+$(TOP_HANDOFF)/dpdc_top_$(1).spef: build/dpdc_top/6_final.odb
+	@mkdir -p $(TOP_HANDOFF)
+	cp build/dpdc_top/6_final.spef $$@
+endef
+$(foreach corner,$(TIMING_CORNERS),$(eval $(call top_timing_model,$(corner))))
+
+$(TOP_HANDOFF)/dpdc_top.gds: build/dpdc_top/6_final.gds
+	@mkdir -p $(TOP_HANDOFF)
+	cp $< $@
+
+$(TOP_HANDOFF)/dpdc_top.v: build/dpdc_top/6_final.odb
+	@mkdir -p $(TOP_HANDOFF)
+	cp build/dpdc_top/6_final.v $@
+
+$(TOP_HANDOFF)/dpdc_top.%.sdc: constraints/dpdc_top.%.sdc
+	@mkdir -p $(TOP_HANDOFF)
+	cp $< $@
+
+TOP_VIEW_FILES := $(TOP_HANDOFF)/dpdc_top.lef $(TOP_HANDOFF)/dpdc_top.gds $(TOP_HANDOFF)/dpdc_top.v \
+  $(foreach corner,$(TIMING_CORNERS),$(TOP_HANDOFF)/dpdc_top_$(corner).lib $(TOP_HANDOFF)/dpdc_top_$(corner).spef) \
+  $(TOP_HANDOFF)/dpdc_top.func.sdc $(TOP_HANDOFF)/dpdc_top.shift.sdc
+
+.PHONY: views-dpdc_top views
+views-dpdc_top: $(TOP_VIEW_FILES)
+views: views-dpdc_chan views-dpdc_top
