@@ -132,12 +132,21 @@ build/dpdc_chan/reports/final.png: build/dpdc_chan/6_final.gds flow/dpdc_chan/im
 	  || { tail -20 build/dpdc_chan/logs/image.log; exit 1; }
 	@echo "image: wrote $@"
 
-# Hold-buffer and SLVT shares
+# Hold-buffer and SLVT shares and utilization, written as the hold-buffer report
 # HOLD_LIMIT_PCT and SLVT_LIMIT_PCT may be given on the command line, to see the check fail.
-.PHONY: cell-shares-dpdc_chan
-cell-shares-dpdc_chan: build/dpdc_chan/6_final.odb
-	@DB=$< REPORT=build/dpdc_chan/reports/hold_buffers.rpt $(OPENROAD) scripts/checks/cell_shares.tcl 2>&1 \
-	  | tee build/dpdc_chan/logs/cell_shares.log | { $(PROGRESS); }
+# $(1) level
+define cell_shares
+.PHONY: cell-shares-$(1)
+cell-shares-$(1): build/$(1)/6_final.odb
+	@echo "cell_shares: $(1), log build/$(1)/logs/cell_shares.log"
+	@DB=$$< REPORT=build/$(1)/reports/hold_buffers.rpt $$(OPENROAD) scripts/checks/cell_shares.tcl 2>&1 \
+	  | tee build/$(1)/logs/cell_shares.log | { $$(PROGRESS); }
+
+build/handoff/$(1)/$(1).hold_buffers.rpt: cell-shares-$(1)
+	@mkdir -p build/handoff/$(1)
+	cp build/$(1)/reports/hold_buffers.rpt $$@
+endef
+$(foreach level,$(LEVELS),$(eval $(call cell_shares,$(level))))
 
 # Partition views
 # Every view comes from the routed block. The timing views come from an SDC without
@@ -184,7 +193,7 @@ $(CHAN_HANDOFF)/dpdc_chan.%.sdc: constraints/dpdc_chan.%.sdc
 
 CHAN_VIEW_FILES := $(CHAN_HANDOFF)/dpdc_chan.lef $(CHAN_HANDOFF)/dpdc_chan.gds $(CHAN_HANDOFF)/dpdc_chan.v \
   $(foreach corner,$(TIMING_CORNERS),$(CHAN_HANDOFF)/dpdc_chan_$(corner).lib $(CHAN_HANDOFF)/dpdc_chan_$(corner).spef) \
-  $(CHAN_HANDOFF)/dpdc_chan.func.sdc $(CHAN_HANDOFF)/dpdc_chan.shift.sdc
+  $(CHAN_HANDOFF)/dpdc_chan.func.sdc $(CHAN_HANDOFF)/dpdc_chan.shift.sdc $(CHAN_HANDOFF)/dpdc_chan.hold_buffers.rpt
 
 # Stage targets
 .PHONY: synth-dpdc_chan floorplan-dpdc_chan pdn-dpdc_chan scan-dpdc_chan global_place-dpdc_chan \
@@ -252,16 +261,20 @@ clean-dpdc_chan:
 	rm -rf build/dpdc_chan build/orfs/dpdc_chan $(CHAN_HANDOFF)
 
 # Sign-off of every level
-# The partition runs whole first, since the top's check 'levels' reads its verdict.
+# The partition runs whole first, since the top's check 'levels' reads its verdict. Every step runs
+# even when one before it fails, and the target fails at the end if any did.
 .PHONY: signoff
-signoff: views-dpdc_chan
-	signoff run signoff/dpdc_chan.toml --out build/signoff/dpdc_chan
-	$(MAKE) final-dpdc_top
-	signoff run signoff/dpdc_top.toml --out build/signoff/dpdc_top
-	$(MAKE) own-checks
+signoff:
+	@failed=""; \
+	$(MAKE) views || failed="$$failed views"; \
+	signoff run signoff/dpdc_chan.toml --out build/signoff/dpdc_chan || failed="$$failed signoff-dpdc_chan"; \
+	signoff run signoff/dpdc_top.toml --out build/signoff/dpdc_top || failed="$$failed signoff-dpdc_top"; \
+	$(MAKE) -k own-checks || failed="$$failed own-checks"; \
+	if [ -n "$$failed" ]; then echo "signoff: FAILED:$$failed"; exit 1; fi; \
+	echo "signoff: PASS every level and every own check"
 
 # The project's own checks
 -include mk/checks.mk
 
 .PHONY: own-checks
-own-checks: checks cell-shares-dpdc_chan
+own-checks: checks cell-shares-dpdc_chan cell-shares-dpdc_top

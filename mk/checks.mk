@@ -97,4 +97,9 @@ check-selftest: build/dpdc_chan/6_final.odb
 	  REPORT=$(CHECK_SELFTEST)/flat_timing.rpt $(CHECK_STA) scripts/checks/flat_timing.tcl \
 	  > $(CHECK_SELFTEST)/flat_timing.log 2>&1
 	@grep "^flat_timing: clk_orx setup .* endpoints" $(CHECK_SELFTEST)/flat_timing.log
+	@echo "selftest: cell shares of dpdc_chan against limits of 1% hold buffers and 5% SLVT"
+	@! DB=build/dpdc_chan/6_final.odb REPORT=$(CHECK_SELFTEST)/hold_buffers.rpt HOLD_LIMIT_PCT=1 SLVT_LIMIT_PCT=5 \
+	  $(OPENROAD) scripts/checks/cell_shares.tcl > $(CHECK_SELFTEST)/cell_shares.log 2>&1
+	@grep "^cell_shares: FAIL hold-buffer share" $(CHECK_SELFTEST)/cell_shares.log
+	@grep "^cell_shares: FAIL SLVT share" $(CHECK_SELFTEST)/cell_shares.log
 	@echo "selftest: PASS every check failed on its bad input"

@@ -194,7 +194,7 @@ $(TOP_HANDOFF)/dpdc_top.%.sdc: constraints/dpdc_top.%.sdc
 
 TOP_VIEW_FILES := $(TOP_HANDOFF)/dpdc_top.lef $(TOP_HANDOFF)/dpdc_top.gds $(TOP_HANDOFF)/dpdc_top.v \
   $(foreach corner,$(TIMING_CORNERS),$(TOP_HANDOFF)/dpdc_top_$(corner).lib $(TOP_HANDOFF)/dpdc_top_$(corner).spef) \
-  $(TOP_HANDOFF)/dpdc_top.func.sdc $(TOP_HANDOFF)/dpdc_top.shift.sdc
+  $(TOP_HANDOFF)/dpdc_top.func.sdc $(TOP_HANDOFF)/dpdc_top.shift.sdc $(TOP_HANDOFF)/dpdc_top.hold_buffers.rpt
 
 .PHONY: views-dpdc_top views
 views-dpdc_top: $(TOP_VIEW_FILES)

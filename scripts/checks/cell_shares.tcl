@@ -42,6 +42,17 @@ foreach inst [$block getInsts] {
   }
 }
 
+# Sum the macro and partition area for the utilization
+set block_area 0.0
+foreach inst [$block getInsts] {
+  set master [$inst getMaster]
+  if {[$master isBlock]} {
+    set block_area [expr {$block_area + [$master getWidth] * [$master getHeight] / 1e6}]
+  }
+}
+set core [$block getCoreArea]
+set core_area [expr {[$core dx] * [$core dy] / 1e6}]
+
 if {$cell_count == 0} {
   puts "cell_shares: FAIL no standard cells in $db_file"
   exit 1
@@ -60,6 +71,9 @@ puts $out [format "hold_buffer_area_um2 %.2f" $hold_area]
 puts $out [format "hold_buffer_share_pct %.2f limit %.1f" $hold_pct $hold_limit_pct]
 puts $out [format "slvt_cells %d" $slvt_count]
 puts $out [format "slvt_share_pct %.2f limit %.1f" $slvt_pct $slvt_limit_pct]
+puts $out [format "core_area_um2 %.2f" $core_area]
+puts $out [format "macro_and_partition_area_um2 %.2f" $block_area]
+puts $out [format "utilization_pct %.2f" [expr {100.0 * ($cell_area + $block_area) / $core_area}]]
 close $out
 puts [exec cat $report_file]
 
