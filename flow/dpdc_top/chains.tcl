@@ -4,6 +4,7 @@ source flow/common/load_platform.tcl
 source flow/common/scan_cells.tcl
 source flow/common/scan_chains.tcl
 source flow/dpdc_top/settings.tcl
+source flow/dpdc_top/fences.tcl
 
 read_db $::env(IN_DB)
 set db [ord::get_db]
@@ -211,6 +212,7 @@ estimate_parasitics -placement
 repair_design
 
 # Legalize the new cells
+adopt_fenced_cells chains
 detailed_placement
 check_placement -verbose
 global_connect

@@ -4,6 +4,7 @@ source flow/common/load_corners.tcl
 source flow/common/scan_cells.tcl
 source flow/common/scan_chains.tcl
 source flow/dpdc_top/settings.tcl
+source flow/dpdc_top/fences.tcl
 
 # Read the SRAM and partition views at both corners
 # The SRAMs have a typical view only, which serves both.
@@ -54,6 +55,7 @@ dict for {clock pins} $sram_pins {
 clock_tree_synthesis -buf_list $clock_buffers -root_buf $clock_root_buffer -sink_clustering_enable \
   -repair_clock_nets
 set_propagated_clock [all_clocks]
+adopt_fenced_cells cts
 detailed_placement
 estimate_parasitics -placement
 
@@ -175,6 +177,7 @@ dict for {clock pins} $partition_pins {
   }
   dict set partition_pin_names $clock $pin_names
 }
+adopt_fenced_cells cts
 detailed_placement
 estimate_parasitics -placement
 
@@ -205,6 +208,7 @@ dict for {clock pin_names} $partition_pin_names {
   puts [format "cts: %s partition pins at %.0f ps, with %d ps inside at %.0f, top registers at %.0f, %d delay buffers" \
     $clock $pins_at $latency [expr {$pins_at + $latency}] $registers_at $count]
 }
+adopt_fenced_cells cts
 detailed_placement
 estimate_parasitics -placement
 
@@ -243,6 +247,7 @@ estimate_parasitics -placement
 # Repair setup and hold
 set cells_before [llength [$block getInsts]]
 repair_timing -setup -hold -hold_margin $hold_margin_ps -verbose
+adopt_fenced_cells cts
 detailed_placement
 check_placement -verbose
 global_connect

@@ -68,22 +68,20 @@ foreach inst [$block getInsts] {
     [expr {max($x2, [$box xMax])}] [expr {max($y2, [$box yMax])}]]
 }
 lassign [dict get $bounds dpdc_chan] - - column_east -
-lassign [dict get $bounds fakeram_256x128] - buffers_south - buffers_north
-lassign [dict get $bounds fakeregfile_128x64] - - delay_east -
+lassign [dict get $bounds fakeram_256x128] - buffers_south - -
 
-# Keep the AHB slave along the south edge under the buffers, and the DFE ingress, the delay line's
-# registers and the scheduler along the north edge east of the delay line macros
-# The scan swap makes its flops anew, so the regions take their cells here and not at the floorplan.
-# Eight rows at the die edge stay outside the regions for the port buffers.
+# Keep the AHB slave along the south edge under the buffers
+# The scan swap makes its flops anew, so the region takes its cells here and not at the floorplan.
+# Eight rows at the die edge stay outside the region for the port buffers. A fence holds only the
+# flops, which keep their names, and leaves their logic outside it. The north units are not fenced,
+# since their logic then packed at the fence's west edge and overflowed global routing.
 set site [[lindex [$block getRows] 0] getSite]
 set edge_rows [expr {8 * [$site getHeight]}]
 fence_units ahb [list $column_east [expr {[$core yMin] + $edge_rows}] [$core xMax] [expr {$buffers_south - $halo}]] \
   {u_ahb_slave.*}
-fence_units dfe [list [expr {$delay_east + $halo}] [expr {$buffers_north + $halo}] [$core xMax] \
-  [expr {[$core yMax] - $edge_rows}]] {u_dfe_ingress.* u_ref_delay.* u_scheduler.*}
 
-# Place timing-driven
-global_placement -timing_driven -density $place_density
+# Place timing- and routability-driven
+global_placement -timing_driven -routability_driven -density $place_density
 estimate_parasitics -placement
 
 source flow/common/timing_report.tcl

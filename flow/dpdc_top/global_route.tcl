@@ -2,6 +2,7 @@
 
 source flow/common/load_corners.tcl
 source flow/dpdc_top/settings.tcl
+source flow/dpdc_top/fences.tcl
 
 # Read the SRAM and partition views at both corners
 foreach corner_name {SS FF} {
@@ -40,6 +41,7 @@ write_timing_report $::env(BUILD)/reports/global_route_before_repair.rpt global_
 # Repair on the routed estimates
 repair_design
 global_route -start_incremental
+adopt_fenced_cells global_route
 detailed_placement
 global_route -end_incremental -congestion_iterations $global_route_iterations -allow_congestion
 estimate_parasitics -global_routing
@@ -48,6 +50,7 @@ set block [ord::get_db_block]
 set hold_before [llength [lsearch -all -glob [lmap inst [$block getInsts] {$inst getName}] hold*]]
 repair_timing -setup -hold -hold_margin $hold_margin_ps -verbose
 global_route -start_incremental
+adopt_fenced_cells global_route
 detailed_placement
 global_route -end_incremental -congestion_report_file $::env(BUILD)/reports/global_route_congestion.rpt \
   -congestion_iterations $global_route_iterations -allow_congestion

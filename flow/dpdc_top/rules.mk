@@ -44,13 +44,16 @@ $(eval $(call openroad_stage,dpdc_top,place,build/dpdc_top/3_1_global_place.odb,
   $(TOP_TIMING) $(CHAN_VIEWS)))
 
 $(eval $(call openroad_stage,dpdc_top,chains,build/dpdc_top/3_place.odb,build/dpdc_top/3_chains.odb,\
-  $(TOP_TIMING) $(CHAN_VIEWS) flow/common/scan_cells.tcl flow/common/scan_chains.tcl flow/common/flow_sdc.tcl))
+  $(TOP_TIMING) $(CHAN_VIEWS) flow/common/scan_cells.tcl flow/common/scan_chains.tcl flow/common/flow_sdc.tcl \
+  flow/dpdc_top/fences.tcl))
 $(eval $(call openroad_stage,dpdc_top,cts,build/dpdc_top/3_chains.odb,build/dpdc_top/4_cts.odb,\
-  $(TOP_TIMING) $(CHAN_VIEWS) flow/common/load_corners.tcl flow/common/flow_sdc.tcl flow/common/clock_report.tcl))
+  $(TOP_TIMING) $(CHAN_VIEWS) flow/common/load_corners.tcl flow/common/flow_sdc.tcl flow/common/clock_report.tcl \
+  flow/dpdc_top/fences.tcl))
 $(eval $(call openroad_stage,dpdc_top,global_route,build/dpdc_top/4_cts.odb,build/dpdc_top/5_1_global_route.odb,\
-  $(TOP_TIMING) $(CHAN_VIEWS) flow/common/load_corners.tcl flow/common/flow_sdc.tcl flow/common/clock_report.tcl))
+  $(TOP_TIMING) $(CHAN_VIEWS) flow/common/load_corners.tcl flow/common/flow_sdc.tcl flow/common/clock_report.tcl \
+  flow/dpdc_top/fences.tcl))
 $(eval $(call openroad_stage,dpdc_top,shift_hold,build/dpdc_top/5_1_global_route.odb,build/dpdc_top/5_2_shift_hold.odb,\
-  $(TOP_TIMING) $(CHAN_VIEWS) flow/common/load_corners.tcl))
+  $(TOP_TIMING) $(CHAN_VIEWS) flow/common/load_corners.tcl flow/dpdc_top/fences.tcl))
 $(eval $(call openroad_stage,dpdc_top,route,build/dpdc_top/5_2_shift_hold.odb,build/dpdc_top/5_route.odb))
 $(eval $(call openroad_stage,dpdc_top,final,build/dpdc_top/5_route.odb,build/dpdc_top/6_final.odb))
 

@@ -11,7 +11,8 @@ set macro_halo_um 1.08
 set scan_enable_port scan_en
 
 # Placement
-set place_density 0.60
+# The top's cells take under a tenth of the free core, so a low density spreads them at no cost.
+set place_density 0.45
 set setup_margin_ps 0
 
 # Routing

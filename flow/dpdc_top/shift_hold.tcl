@@ -2,6 +2,7 @@
 
 source flow/common/load_corners.tcl
 source flow/dpdc_top/settings.tcl
+source flow/dpdc_top/fences.tcl
 
 # Read the SRAM and partition views at both corners
 # The SRAMs have a typical view only, which serves both.
@@ -33,6 +34,7 @@ set block [ord::get_db_block]
 set hold_before [llength [lsearch -all -glob [lmap inst [$block getInsts] {$inst getName}] hold*]]
 global_route -start_incremental
 repair_timing -hold -hold_margin $hold_margin_ps -verbose
+adopt_fenced_cells shift_hold
 detailed_placement
 global_route -end_incremental -congestion_report_file $::env(BUILD)/reports/shift_hold_congestion.rpt
 check_placement -verbose
