@@ -38,8 +38,9 @@ set hold_margin_ps 10
 
 # Partition clock latency at SS
 # The tree builder can't take the partitions' internal insertion delays from their views, so they are
-# given here, with the pin arrival wanted for clk_orx and the limit from any clock port.
-set partition_latency_ps {clk_orx 250 clk_dfe 60}
+# given here as the routed partition's mean insertion at SS (clock tree check of dpdc_chan), with the
+# pin arrival wanted for clk_orx and the limit from any clock port.
+set partition_latency_ps {clk_orx 225 clk_dfe 227}
 set partition_pin_target_ps {clk_orx 150}
 set max_insertion_ps 595
 
