@@ -52,8 +52,11 @@ dict for {clock pins} $sram_pins {
 }
 
 # Build the register trees
+# Branch points that fall on the SRAM rows are left there for the legalizer to move a few microns.
+# The obstruction-aware builder moved them up to 150 um away instead, which put 130 ps of skew on
+# clk_dfe.
 clock_tree_synthesis -buf_list $clock_buffers -root_buf $clock_root_buffer -sink_clustering_enable \
-  -repair_clock_nets
+  -repair_clock_nets -no_obstruction_aware
 set_propagated_clock [all_clocks]
 adopt_fenced_cells cts
 detailed_placement
@@ -65,8 +68,10 @@ proc pin_centre {iterm} {
   return [list [expr {([$box xMin] + [$box xMax]) / 2}] [expr {([$box yMin] + [$box yMax]) / 2}]]
 }
 
-# Hang each SRAM clock pin on the nearest leaf net of its clock
-# A leaf net is one that a clock buffer drives and that reaches a register's clock pin.
+# Give each SRAM clock pin a leaf buffer of its own beside the nearest leaf of its clock
+# A leaf net is one that a clock buffer drives and that reaches a register's clock pin. The new buffer
+# hangs on the same net as that leaf's buffer, so the SRAM is clocked with the leaf's flops. A pin of
+# 25 fF on the leaf net itself made that leaf's flops up to 100 ps late.
 set leaves {}
 foreach net [$block getNets] {
   set driver [$net getFirstOutput]
@@ -94,9 +99,20 @@ dict for {clock pins} $sram_pins {
         set nearest $net
       }
     }
-    $iterm connect $nearest
-    puts [format "cts: %s/%s on %s, %.1f um from its buffer" [[$iterm getInst] getName] \
-      [[$iterm getMTerm] getName] [$nearest getName] [expr {$best / double($dbu)}]]
+    set leaf_buffer [[$nearest getFirstOutput] getInst]
+    set parent [[$leaf_buffer findITerm A] getNet]
+    set name "[[$iterm getInst] getName]_[[$iterm getMTerm] getName]"
+    set buffer [odb::dbInst_create $block [$leaf_buffer getMaster] ${name}_buffer]
+    $buffer setLocation $x $y
+    $buffer setPlacementStatus PLACED
+    set net [odb::dbNet_create $block ${name}_clock]
+    $net setSigType CLOCK
+    [$buffer findITerm A] connect $parent
+    [$buffer findITerm Y] connect $net
+    $iterm connect $net
+    set pin_name "[[$iterm getInst] getName]/[[$iterm getMTerm] getName]"
+    puts [format "cts: %s beside %s on %s, %.1f um from its buffer" $pin_name [$leaf_buffer getName] \
+      [$parent getName] [expr {$best / double($dbu)}]]
   }
 }
 estimate_parasitics -placement
@@ -208,6 +224,27 @@ dict for {clock pin_names} $partition_pin_names {
   puts [format "cts: %s partition pins at %.0f ps, with %d ps inside at %.0f, top registers at %.0f, %d delay buffers" \
     $clock $pins_at $latency [expr {$pins_at + $latency}] $registers_at $count]
 }
+adopt_fenced_cells cts
+detailed_placement
+estimate_parasitics -placement
+
+# Delay hclk to the latency of the clk_dfe registers
+# In shift mode one test clock drives all three ports, so each path between hclk and the other
+# domains becomes a hold path across the difference of their trees, about 300 ps at SS.
+set hclk_net [[$block findBTerm hclk] getNet]
+foreach net_load [$hclk_net getITerms] {
+  if {[$net_load isInputSignal]} {
+    set hclk_head "[[$net_load getInst] getName]/[[$net_load getMTerm] getName]"
+  }
+}
+set target [register_mean clk_dfe]
+set count 0
+while {$count < 40 && [register_mean hclk] < $target - $step} {
+  set hclk_head [delay_branch hclk $hclk_head hclk_delay$count]
+  incr count
+}
+puts [format "cts: hclk registers at %.0f ps, clk_dfe registers at %.0f, %d delay buffers" \
+  [register_mean hclk] $target $count]
 adopt_fenced_cells cts
 detailed_placement
 estimate_parasitics -placement
