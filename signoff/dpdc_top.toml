@@ -41,3 +41,57 @@ hold = { scan_en = 0, test_mode = 0 }
 ports = ["scan_in*", "scan_out*"]
 stage = "layout"
 reason = "scan chains are stitched after placement; the RTL ties scan_out low"
+
+# Unused AHB-Lite inputs
+[[allow]]
+what = "unread_input"
+names = ["ahb_hburst", "ahb_hprot", "ahb_htrans[0]"]
+reason = "the slave serves every transfer alike, whatever its burst type and protection attributes, as the interface specification states; only htrans[1] is read, since SEQ is served as NONSEQ and BUSY as IDLE"
+
+# Clock-domain crossings
+[[crossing]]
+scheme = "synchroniser"
+from = ["u_ahb_slave.apply_request", "u_ahb_slave.bridge_request", "u_config_dfe.apply_acknowledge", "u_config_dfe.orx_request", "u_orx_ingress.config_acknowledge", "u_readout.bridge_acknowledge", "u_capture_writer.abort_toggle", "u_capture_writer.done_toggle", "u_scheduler.ctl_start", "u_scheduler.rfsw_en"]
+reason = "request and acknowledge levels of four-phase handshakes, event toggles and the capture enable, each one bit through a two-flop synchronizer"
+
+[[crossing]]
+scheme = "reset"
+from = ["rst_orx_n", "rst_dfe_n", "hresetn"]
+modes = ["func"]
+reason = "each reset port is asserted asynchronously and released through the two-flop reset synchronizer of its own domain"
+
+[[crossing]]
+scheme = "reset"
+from = ["orx_in_reset", "dfe_in_reset", "hclk_in_reset"]
+modes = ["func"]
+reason = "each domain's registered reset level reaches the domains that it talks to through two-flop synchronizers, so that a handshake in flight is cleared when either side is in reset"
+
+[[crossing]]
+scheme = "qualified"
+from = ["u_ahb_slave.applied_settle", "u_ahb_slave.applied_loop_delay", "u_ahb_slave.applied_tap_latency"]
+to = ["u_config_dfe.settle", "u_config_dfe.loop_delay", "u_config_dfe.tap_latency"]
+reason = "the applied configuration is held in hclk from the request until the acknowledge returns, and clk_dfe copies it only after the request has crossed its synchronizer"
+
+[[crossing]]
+scheme = "other"
+from = ["u_ahb_slave.applied_fcw", "u_ahb_slave.applied_phase"]
+to = ["u_orx_ingress.chan_fcw", "u_orx_ingress.chan_phase"]
+reason = "the channel words are held in hclk until both domains acknowledge, and clk_orx copies them only after the request forwarded from clk_dfe has crossed its synchronizer"
+
+[[crossing]]
+scheme = "qualified"
+from = ["u_ahb_slave.bridge_write", "u_ahb_slave.bridge_address", "u_ahb_slave.bridge_write_data"]
+to = ["u_readout.access_write", "u_readout.access_address", "u_readout.access_data"]
+reason = "the bridged access is held in hclk while the request is high, and clk_dfe takes it only after the request has crossed its synchronizer"
+
+[[crossing]]
+scheme = "qualified"
+from = ["u_readout.bridge_read_data", "u_readout.bridge_error"]
+to = ["u_ahb_slave.ahb_hrdata", "u_ahb_slave.ahb_hresp", "u_ahb_slave.ahb_hreadyout", "u_ahb_slave.phase"]
+reason = "the read word and error flag are held in clk_dfe while the acknowledge is high, and hclk uses them only after the acknowledge has crossed its synchronizer"
+
+[[crossing]]
+scheme = "static"
+from = ["scan_in"]
+to = ["u_chan*.scan_in"]
+reason = "the scan inputs carry data only in scan shift; in functional mode scan_en is 0, so the partitions' first chain flops take their functional inputs"
