@@ -276,3 +276,85 @@ extracted. The partition was rebuilt from the clock tree. The rebuilt run ends S
      - +2.2 (sign-off)
 
 Hold buffers are 677 in all, 1.23% of cell area. The drc check took 22 of the run's 25 minutes.
+
+top-place2: the north fence and the global-route overflow
+---------------------------------------------------------
+
+The 548 overflows of top-groute sat at the west end of the fenced north strip. A fence holds
+cells by name, and after flat synthesis only the flops keep their unit's name, so the fence held
+the 2,120 flops of the DFE ingress, delay line and scheduler and pushed their unnamed logic out of
+it. About 4,400 logic cells packed into the 25 x 15 um corner between the fence, the delay-line
+macros and the north buffer row, at 60 to 69% local density. Two trials were placed from the same
+scan database and globally routed without a clock tree:
+
+.. list-table::
+   :header-rows: 1
+
+   * - Trial
+     - North fence
+     - Placement
+     - Peak density (10 um bins)
+     - Global-route overflow
+   * - E1
+     - none
+     - density 0.45, routability-driven
+     - 50%
+     - 0
+   * - E2
+     - inclusive
+     - density 0.45, routability-driven
+     - 48%
+     - congested
+
+The flow now leaves the north units unfenced and places at a density of 0.45, routability-driven
+(commit a2c6164). The AHB fence stays. The top's cells take under a tenth of the free core, so the
+lower density costs nothing: the placed top met setup by +309 ps on ``clk_orx``.
+
+top-cts2: skew of the top's clk_dfe tree
+----------------------------------------
+
+With the partition's routed latencies (225 ps on ``clk_orx`` and 227 ps on ``clk_dfe`` at SS in
+place of 250 ps and 60 ps), the first tree put 383 to 510 ps of insertion on the top's 6,846
+``clk_dfe`` sinks, 127 ps of skew. The latest sinks were the buffer-pair flops at the north-east
+corner. Their path ran back to a branch point at x 211 um and then 180 um east through two buffers
+that clock-net repair had added (``BUFx6f`` and ``BUFx16f``). The obstruction-aware tree builder had
+moved the branch points off the SRAM rows. Tree-only trials from the same placement, read after
+legalization at SS:
+
+.. list-table::
+   :header-rows: 1
+
+   * - Trial
+     - Tree builder options
+     - clk_dfe insertion (ps)
+     - Skew (ps)
+   * - X1
+     - sink clustering, clock-net repair (as before)
+     - 298 to 420
+     - 121
+   * - X2
+     - sink clustering
+     - 326 to 541
+     - 215
+   * - X3
+     - X1 with level balancing, 30 um clusters
+     - 296 to 486
+     - 190
+   * - X4
+     - X1 with buffers every 40 um
+     - 293 to 412
+     - 119
+   * - X5
+     - X1 without obstruction awareness
+     - 300 to 345
+     - 45
+   * - X6
+     - X1 with BUFx16f trunk buffers
+     - 303 to 432
+     - 129
+
+The flow now builds the tree as X5 (commit c770b0f). Two more changes went in with it. Each SRAM
+clock pin gets its own buffer beside the nearest leaf buffer, on that buffer's input net, instead of
+loading the leaf net with 25 fF. ``hclk`` gets delay buffers at its root up to the ``clk_dfe``
+registers' mean, because in shift mode one test clock drives all three ports: the first shift-hold
+repair, with ``hclk`` at 110 ps against 420 ps, added 4,752 hold buffers and still missed by 3.7 ps.
