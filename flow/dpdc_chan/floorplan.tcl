@@ -30,27 +30,31 @@ foreach inst [$block getInsts] {
   }
 }
 
-# Size the core from the utilization, at the height limit
+# Take the outline frozen at RTL freeze
+# 58% utilization of the synthesized netlist at the 50 um height limit gave 181 rows of 2,548 sites.
 # The partition grows in width only, so that four of them stack in the top's west column.
 set site [[$db findMaster $tap_cell] getSite]
 set site_width [expr {[$site getWidth] / double($dbu)}]
 set row_height [expr {[$site getHeight] / double($dbu)}]
-set core_area [expr {($cell_area + $scan_growth) / ($core_utilization / 100.0)}]
-set row_count [expr {int(floor(($max_height_um - 2 * $core_margin_um) / $row_height))}]
+set row_count 181
+set site_count 2548
 set core_height [expr {$row_count * $row_height}]
-set site_count [expr {int(ceil($core_area / $core_height / $site_width))}]
 set core_width [expr {$site_count * $site_width}]
 set die_width [format %.3f [expr {$core_width + 2 * $core_margin_um}]]
 set die_height [format %.3f [expr {$core_height + 2 * $core_margin_um}]]
 set core_box [list $core_margin_um $core_margin_um \
   [format %.3f [expr {$core_margin_um + $core_width}]] [format %.3f [expr {$core_margin_um + $core_height}]]]
+set utilization [expr {100.0 * ($cell_area + $scan_growth) / ($core_width * $core_height)}]
+if {$utilization > $core_utilization + 2.0} {
+  error [format "the frozen outline holds the netlist at %.1f%%, over the starting %d%%" $utilization $core_utilization]
+}
 
 # Report the outline
 set summary [list \
   [format "instances %d, flops %d" [llength [$block getInsts]] $flop_count] \
   [format "synthesized cell area %.1f um2" $cell_area] \
   [format "scan swap growth %.1f um2 (%.1f%%)" $scan_growth [expr {100.0 * $scan_growth / $cell_area}]] \
-  [format "core %.3f x %.3f um (%d rows) for %.0f%% utilization" $core_width $core_height $row_count $core_utilization] \
+  [format "core %.3f x %.3f um (%d rows), %.1f%% utilization" $core_width $core_height $row_count $utilization] \
   [format "die %s x %s um" $die_width $die_height]]
 file mkdir $::env(BUILD)/reports
 set report [open $::env(BUILD)/reports/floorplan.rpt w]

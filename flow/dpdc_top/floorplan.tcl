@@ -39,36 +39,33 @@ foreach inst [$block getInsts] {
   }
 }
 
-# Size a 3:2 outline for the utilization
-# A margin of 2.16 um puts the core origin on the row, site, M4 and M5 grids at once. The die is then
-# exactly 3:2 when the row count is even, since 7.5 sites of width come with each row of height.
-set utilization 52
+# Take the 3:2 outline frozen at RTL freeze
+# 52% utilization of the synthesized netlist with the partitions and SRAMs gave 1,004 rows. A margin
+# of 2.16 um puts the core origin on the row, site, M4 and M5 grids at once, and the die is exactly
+# 3:2 because 7.5 sites of width come with each row of height.
 set site [[$db findMaster $tap_cell] getSite]
 set site_width [expr {[$site getWidth] / double($dbu)}]
 set row_height [expr {[$site getHeight] / double($dbu)}]
 set margin 2.16
+set row_count 1004
 set used_area [expr {$cell_area + $scan_growth + $sram_area + $partition_area}]
-set core_target [expr {$used_area / ($utilization / 100.0)}]
-set row_count 2
-while {1} {
-  set core_height [expr {$row_count * $row_height}]
-  set core_width [expr {1.5 * ($core_height + 2 * $margin) - 2 * $margin}]
-  if {$core_width * $core_height >= $core_target} {
-    break
-  }
-  incr row_count 2
-}
+set core_height [expr {$row_count * $row_height}]
+set core_width [expr {1.5 * ($core_height + 2 * $margin) - 2 * $margin}]
 set die_width [format %.3f [expr {$core_width + 2 * $margin}]]
 set die_height [format %.3f [expr {$core_height + 2 * $margin}]]
 set core_box [list $margin $margin [format %.3f [expr {$margin + $core_width}]] [format %.3f [expr {$margin + $core_height}]]]
+set utilization [expr {100.0 * $used_area / ($core_width * $core_height)}]
+if {$utilization > 54.0} {
+  error [format "the frozen outline holds the netlist at %.1f%%, over the starting 52%%" $utilization]
+}
 
+# Report the outline
 set summary [list \
   [format "instances %d, flops %d" [llength [$block getInsts]] $flop_count] \
   [format "synthesized cell area %.1f um2, scan swap growth %.1f um2" $cell_area $scan_growth] \
   [format "SRAM area %.1f um2, partition area %.1f um2" $sram_area $partition_area] \
-  [format "core %.3f x %.3f um (%d rows, %d sites) for %d%% utilization, %.1f%% as built" \
-    $core_width $core_height $row_count [expr {round($core_width / $site_width)}] $utilization \
-    [expr {100.0 * $used_area / ($core_width * $core_height)}]] \
+  [format "core %.3f x %.3f um (%d rows, %d sites), %.1f%% utilization" \
+    $core_width $core_height $row_count [expr {round($core_width / $site_width)}] $utilization] \
   [format "die %s x %s um, %.1f um2" $die_width $die_height [expr {$die_width * $die_height}]]]
 file mkdir $::env(BUILD)/reports
 set report [open $::env(BUILD)/reports/floorplan.rpt w]
