@@ -277,4 +277,4 @@ signoff:
 -include mk/checks.mk
 
 .PHONY: own-checks
-own-checks: checks cell-shares-dpdc_chan cell-shares-dpdc_top
+own-checks: checks check-selftest cell-shares-dpdc_chan cell-shares-dpdc_top
