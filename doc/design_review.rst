@@ -6,8 +6,8 @@ it. They worked concrete cases through it and reported each fault with the case
 that shows it. Findings 1 to 9 come from the review of the plan. Findings 10 to
 14 come from a second review of the specification. Rows 15 to 17 record changes
 made since the plan was reviewed. The last column names the testbench runs
-(``test=NAME``) that check each case, or none where no run of the testbench
-can see the fault.
+(``test=NAME``) that check each case, or, where no run of the testbench can see
+the fault, the flow run or check that covers it (see ``runs/README.rst``).
 
 .. list-table::
    :header-rows: 1
@@ -17,7 +17,7 @@ can see the fault.
      - Failing case
      - Severity
      - Fix
-     - Testbench run
+     - Test or run
    * - 1
      - A 400 ns loop needs the reference held for the loop plus the observation
        path less the reference path, 261 cycles, but the two 128x64 macros give
@@ -81,7 +81,8 @@ can see the fault.
      - medium
      - Every macro input is launched by a falling-edge flop next to the
        macro, which gives hold half a period.
-     - none, a timing case
+     - top sign-off run, hold in both modes at SS and FF, and the top's
+       hold-buffer report
    * - 9
      - The top core missed 52% (49.4% at 390 x 260 um), and a 52% core of
        380 x 253 um left 0.7 um around a 252 um partition column.
@@ -89,7 +90,7 @@ can see the fault.
      - Partitions at most 50 um tall (about 118 x 50 um), a core of about
        383 x 255 um, and an outline fixed at RTL freeze from synthesized
        areas.
-     - none, a floorplan case
+     - the floorplan check in CI, runs top-place and top-place2
    * - 10
      - The start rule counted ``SETTLE`` and the loop from the switch alone.
        The first FIFO word then came from samples about 23 cycles older (14 of
@@ -151,7 +152,8 @@ can see the fault.
        between captures and causes no functional failure.
      - low
      - Not yet fixed.
-     - none, a power case (``test=workload`` gives the activity)
+     - the power check of the sign-off runs, on the activity of
+       ``test=workload``
    * - 17
      - An AHB read of the delay line while a capture is pairing waits for pair
        255, so the bus is held for up to about 270 ``clk_dfe`` cycles (about
