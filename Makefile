@@ -253,8 +253,16 @@ ci-signoff:
 ci-early-dpdc_chan: build/dpdc_chan/3_1_global_place.odb
 	signoff run signoff/dpdc_chan.toml --early $<
 
-ci: $(CI_TARGETS)
+ci: $(CI_TARGETS) check-bumps
 	@echo "ci: PASS"
+
+# The committed bump feed points must be the generator's output
+BUMPS_FILE ?= signoff/dpdc_top.bumps.toml
+.PHONY: check-bumps
+check-bumps:
+	@cmp -s <(python3 scripts/bumps.py) $(BUMPS_FILE) \
+	  && echo "bumps: PASS $(BUMPS_FILE) is the output of scripts/bumps.py" \
+	  || { echo "bumps: FAIL $(BUMPS_FILE) is not the output of scripts/bumps.py"; exit 1; }
 
 .PHONY: clean-dpdc_chan
 clean-dpdc_chan:

@@ -102,4 +102,8 @@ check-selftest: build/dpdc_chan/6_final.odb
 	  $(OPENROAD) scripts/checks/cell_shares.tcl > $(CHECK_SELFTEST)/cell_shares.log 2>&1
 	@grep "^cell_shares: FAIL hold-buffer share" $(CHECK_SELFTEST)/cell_shares.log
 	@grep "^cell_shares: FAIL SLVT share" $(CHECK_SELFTEST)/cell_shares.log
+	@echo "selftest: bump feed points with one point moved"
+	@sed '0,/\["M9", /s//["M9", 1/' signoff/dpdc_top.bumps.toml > $(CHECK_SELFTEST)/bumps.toml
+	@! $(MAKE) --no-print-directory check-bumps BUMPS_FILE=$(CHECK_SELFTEST)/bumps.toml > $(CHECK_SELFTEST)/bumps.log 2>&1
+	@grep "^bumps: FAIL" $(CHECK_SELFTEST)/bumps.log
 	@echo "selftest: PASS every check failed on its bad input"

@@ -100,9 +100,46 @@ standard-cell area without taps or fill. A dash means that the run did not measu
      - \-
      - 57,980 with macros and partitions
 
+   * - top-place2
+     - dpdc_top
+     - detailed placement, north units unfenced, density 0.45
+     - +309
+     - 0
+     - \-
+     - \-
+     - \-
+     - 57,505 with macros and partitions
+   * - top-cts2
+     - dpdc_top
+     - clock tree with hold repair, routed partition views
+     - +268
+     - 0
+     - \-
+     - \-
+     - \-
+     - \-
+   * - top-groute2
+     - dpdc_top
+     - global route with repair, then shift-mode hold repair
+     - +201
+     - 0
+     - +10.0 (func SS and FF), +10.0 (shift)
+     - 0
+     - \-
+     - 57,899 with macros and partitions
+   * - top-route
+     - dpdc_top
+     - detailed route, fill, GDS, SPEF
+     - +142 (sign-off)
+     - 0
+     - -34.5 removal, -5.6 hold (shift, SS, sign-off)
+     - 0
+     - 0 (router and sign-off)
+     - 5,754
+
 The figures come from the reports under ``build/<level>/reports/`` of each run. The runs from
-chan-route on were made on the flow of commit 2e75f96. The top's detailed routing and the
-sign-off runs have not been made yet.
+chan-route to chan-signoff were made on the flow of commit 2e75f96, and the top's runs from
+top-place2 on, on the flow of commits a2c6164 to c770b0f.
 
 chan-synth-trial: choice of ROT_STAGES
 --------------------------------------
@@ -358,3 +395,94 @@ clock pin gets its own buffer beside the nearest leaf buffer, on that buffer's i
 loading the leaf net with 25 fF. ``hclk`` gets delay buffers at its root up to the ``clk_dfe``
 registers' mean, because in shift mode one test clock drives all three ports: the first shift-hold
 repair, with ``hclk`` at 110 ps against 420 ps, added 4,752 hold buffers and still missed by 3.7 ps.
+
+chan-signoff2: the partition signed off again
+---------------------------------------------
+
+The partition's database was not rebuilt, and its full run was repeated with sign-off 1.6d into
+``build/signoff/dpdc_chan``, which the top's check ``levels`` reads. It ends SIGNOFF PASS with 27
+checks passed (setup +11.7 ps, hold +2.2 ps, power 1.71 mW, IR drop 0.29%, 8.3 minutes). The own
+checks on the same database all pass: flat timing in both modes at SS, TT and FF (worst hold
++6.1 ps, shift at FF), insertion 214 to 233 ps on ``clk_orx`` and 226 to 228 ps on ``clk_dfe`` at SS,
+and scan shift through its four chains.
+
+A second checkout, built from nothing with ``make views-dpdc_chan``, gave a LEF, Liberty views and
+netlist identical byte for byte to these, and a GDS and SPEF that differ only in their date stamps.
+
+top-route and top-signoff: the routed top
+-----------------------------------------
+
+The top routed on M2 to M7 with no router violation and no antenna violation. Its first full
+sign-off run passed 26 checks, DRC and LVS among them, and failed four::
+
+    FAIL  electrical   slew/func/SS: 22 pins over; worst _60535_/A 0.7095 ns (at most 0.32),
+                       test_mode_buffer406/Y 0.4685 ns (at most 0.32)
+    FAIL  slack        removal/shift/SS: -0.034546 ns, hresetn to u_reset_hclk.stage1/RESETN
+                       hold/shift/SS: -0.0056 ns, u_capture_writer.abort_toggle/QN to
+                       u_ahb_slave.u_sync_abort.stage1/D
+    FAIL  ir           drop/VDD: 2.8687 % (at most 2), 20.1 mV at u_dly1.u_macro_rclk_buffer
+                       drop/VSS: 2.3673 % (at most 2), 16.6 mV at u_dly1.u_macro
+    ERROR record       runs/signoff.csv has no row for dpdc_top
+
+Setup was met by 142 ps, power on the sustained workload was 84.9 mW (72.2 mW of it in the macros
+and partitions), and hold buffers were 2,121, 2.69% of the cell area.
+
+The slew misses are on ``test_mode``, which both modes hold constant, so repair never buffered it,
+and on a few long nets that were just under the limit before extraction. The removal miss comes
+from the ``hclk`` delay: the reset port is timed from the mean clock arrival, and the ``hclk``
+reset synchronizer now sits 100 ps after it. Hold repair leaves removal alone. The own flat timing
+of both levels (run top-checks) found a larger miss that sign-off cannot see, since it times the
+partitions by their Liberty views: shift-mode hold of -41 ps at SS inside each partition, from its
+``clk_orx`` FIFO flags to their ``clk_dfe`` synchronizers. The top delivered ``clk_orx`` to the
+partitions 65 ps before ``clk_dfe``, and their ``clk_orx`` tree is 56 ps shorter inside than the
+``clk_dfe`` one.
+
+An ECO on the routed database was tried for the first three: it repaired slew, added six removal
+delay buffers and two hold buffers and left 40 nets to reroute, but incremental detailed routing
+started with 258,000 violations and was stopped. The repairs went into the shift-hold stage
+instead, ahead of detailed routing: three delay buffers at the ``clk_orx`` port bring that clock to
+the others' latency, ``repair_design`` runs with ``test_mode`` free and 10% slew margin, removal is
+repaired by delay buffers ahead of the reset pins, and shift hold is repaired with 16 ps of margin.
+The IR drop was measured again on the same layout with denser bump grids:
+
+.. list-table::
+   :header-rows: 1
+
+   * - Bump grid
+     - VDD drop
+     - VSS drop
+   * - 50 um, 40 bumps
+     - 2.87%
+     - 2.37%
+   * - 40 um, 70 bumps
+     - under 2%
+     - 2.12%
+
+The grid is now 35 um (88 bumps), and the top is being routed again (run top-route2).
+
+.. image:: img/dpdc_top_final.png
+
+top-checks: own checks on the routed top
+----------------------------------------
+
+Run on the first routed top with the partition's routed netlist and SPEF in one session:
+
+.. list-table::
+   :header-rows: 1
+
+   * - Check
+     - Result
+   * - scan shift, 20 chains (16 in the partitions)
+     - PASS, every chain shifts its pattern
+   * - insertion and skew at SS
+     - PASS: ``clk_dfe`` 370 to 443 ps (skew 72.7 ps), ``clk_orx`` 302 to 342 ps (40.7 ps),
+       ``hclk`` 432 to 443 ps (10.8 ps)
+   * - insertion and skew at FF
+     - PASS: ``clk_dfe`` 225 to 274 ps (48.8 ps), ``clk_orx`` 187 to 220 ps (32.4 ps)
+   * - flat timing, func at SS, TT, FF
+     - PASS: setup +11.7 ps (inside the partitions, SS), hold +3.8 ps (FF)
+   * - flat timing, shift at SS and TT
+     - FAIL: hold -41.0 ps (SS, 28 endpoints), -38.2 ps (TT, 70 endpoints), and the removal miss;
+       shift at FF was not run, since the check stopped at the first failure
+   * - hold-buffer and SLVT shares
+     - PASS: 2.69% and 1.90%

@@ -1,8 +1,8 @@
 #!/usr/bin/env python3
 """Write the power bump feed points of dpdc_top for sign-off's IR-drop analysis.
 
-The block sits under a checkerboard of supply bumps on a 50 um pitch, VDD and VSS alternating, so
-that each rail's nearest bumps are 70.7 um apart. Each bump is a 16 um pad over the M9 mesh, and it
+The block sits under a checkerboard of supply bumps on a 35 um pitch, VDD and VSS alternating, so
+that each rail's nearest bumps are 49.5 um apart. Each bump is a 16 um pad over the M9 mesh, and it
 feeds every M9 strap of its net whose centre line runs under the pad, at three points along it.
 
 The M9 straps come from flow/dpdc_top/pdn.tcl: 1.6 um wide, 0.4 um apart, on a 10.8 um pitch, the
@@ -14,8 +14,8 @@ Usage: scripts/bumps.py > signoff/dpdc_top.bumps.toml
 DIE = (413.1, 275.4)
 CORE_OFFSET = 2.16
 STRAP_OFFSET, STRAP_WIDTH, STRAP_SPACING, STRAP_PITCH = 2.0, 1.6, 0.4, 10.8
-BUMP_PITCH, PAD = 50.0, 16.0
-COLUMNS, ROWS = 8, 5
+BUMP_PITCH, PAD = 35.0, 16.0
+COLUMNS, ROWS = 11, 8
 POINTS_ALONG = (-6.0, 0.0, 6.0)
 
 

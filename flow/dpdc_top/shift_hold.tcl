@@ -29,11 +29,61 @@ set_routing_layers -signal $min_routing_layer-$max_routing_layer \
 set_global_routing_layer_adjustment $min_routing_layer-$max_routing_layer $global_route_adjustment
 estimate_parasitics -global_routing
 
-# Repair hold on the routed estimates
 set block [ord::get_db_block]
 set hold_before [llength [lsearch -all -glob [lmap inst [$block getInsts] {$inst getName}] hold*]]
 global_route -start_incremental
-repair_timing -hold -hold_margin $hold_margin_ps -verbose
+
+# Delay clk_orx at its port to the latency of the other two clocks
+# In shift mode one test clock drives all three ports. The clk_orx tree reached the top's registers
+# about 70 ps before clk_dfe and hclk, and the partitions' clk_orx flops about 100 ps before their
+# clk_dfe flops, which flat timing of the routed top showed as hold misses of up to 41 ps inside the
+# partitions.
+# The legalizer must hold its grid before insert_buffer places a cell, or it crashes.
+detailed_placement
+set core [$block getCoreArea]
+set dbu [$block getDbUnitsPerMicron]
+set port_box [[$block findBTerm clk_orx] getBBox]
+set delay_x [expr {min(max([$port_box xMin], [$core xMin] + $dbu), [$core xMax] - 2 * $dbu) / double($dbu)}]
+set delay_y [expr {min(max([$port_box yMin], [$core yMin] + $dbu), [$core yMax] - $dbu) / double($dbu)}]
+for {set count 0} {$count < 3} {incr count} {
+  insert_buffer -buffer_cell $clock_delay_buffer -net [get_nets clk_orx] -location [list $delay_x $delay_y] \
+    -buffer_name clk_orx_shift_delay$count
+}
+estimate_parasitics -global_routing
+
+# Repair slew and capacitance with test_mode free
+# test_mode is constant in both modes, so its net was never buffered. The margins cover the
+# difference between the routed estimates and the extracted layout.
+repair_design -slew_margin 10 -cap_margin 10
+
+# Repair removal at the reset synchronizers
+# Hold repair leaves recovery and removal alone, so delay buffers go ahead of each failing reset pin
+# one at a time.
+set shift_hold_margin_ps 16
+proc worst_removal {} {
+  set paths [find_timing_paths -path_delay min -path_group asynchronous -group_path_count 1]
+  if {[llength $paths] == 0} {
+    return {}
+  }
+  set path [lindex $paths 0]
+  return [list [get_property $path slack] [get_full_name [get_property $path endpoint]]]
+}
+set removal_buffers 0
+while {$removal_buffers < 20} {
+  set worst [worst_removal]
+  if {[llength $worst] == 0 || [lindex $worst 0] >= $shift_hold_margin_ps} {
+    break
+  }
+  insert_buffer -buffer_cell BUFx2_ASAP7_75t_R -load_pins [get_pins [lindex $worst 1]] \
+    -buffer_name removal_delay
+  estimate_parasitics -global_routing
+  incr removal_buffers
+}
+puts "shift_hold: $removal_buffers removal delay buffers, worst removal [worst_removal]"
+
+# Repair hold on the routed estimates
+# The margin is wider than in functional mode, since routing took up to 16 ps from shift-mode hold.
+repair_timing -hold -hold_margin $shift_hold_margin_ps -verbose
 adopt_fenced_cells shift_hold
 detailed_placement
 global_route -end_incremental -congestion_report_file $::env(BUILD)/reports/shift_hold_congestion.rpt

@@ -8,56 +8,74 @@ channels (band A, band B and the two third-order intermodulation products) each 
 decimate the 2457.6 Msps ORx stream by four. The block is built in ASAP7 at 1228.8 MHz as a top level
 `dpdc_top` with 20 SRAM macros and four hardened copies of the channel partition `dpdc_chan`.
 
-![Placed top level](runs/img/dpdc_top_place_small.png)
+![Routed top level](runs/img/dpdc_top_final_small.png)
 
-The partition `dpdc_chan` is signed off: its full `signoff` run (run chan-signoff) ends SIGNOFF PASS. The top is **not signed off**, so the design as a whole is not. The figures below come from the runs named in the last column, on
-commit 2e75f96, whose flow made the runs chan-route, top-cts and top-groute.
+Neither level of the design is signed off as a whole yet. The partition `dpdc_chan` passes its full
+`signoff` run (SIGNOFF PASS, run chan-signoff2). The top `dpdc_top` is routed, and its first full
+run (run top-signoff) passed 26 checks and failed four: shift-mode hold and removal, slew, IR drop
+and the run record. The flow changes for those misses are committed and the top is being routed
+again (run top-route2). The RTL is frozen. Figures come from the runs in the last column, on the
+flow of commit 4983219 and later as `runs/README.rst` states for each run.
 
 | target | limit | measured | run |
 |---|---|---|---|
 | capture rate, `FIGURE capture_cycles` | at most 256 `clk_dfe` cycles | 256 | bench, test=workload |
 | observed path, ORx port register to FIFO write | at most 36 `clk_orx` cycles | 26 register stages | specification, chan unit test |
-| NCO phase loop | one `clk_orx` cycle | one cycle | RTL, chan unit test |
 | ROT_STAGES | 12 to 16, nearest 24,000 cells | 12 (25,956 cells) | chan-synth-trial |
-| partition setup at SS, `clk_orx` | >= 0 ps | +11.7 ps, sign-off | chan-signoff |
-| partition hold, every mode and corner | >= 0 ps | +2.2 ps worst (shift, FF), sign-off | chan-signoff |
-| top setup at SS, `clk_orx` | >= 0 ps | +18.7 ps at global route | top-groute |
-| top hold at SS and FF | >= 0 ps | -3.3 ps on `clk_dfe` at global route | top-groute |
-| insertion delay, `clk_orx`, `clk_dfe` | at most 595 ps | 234 ps inside the partition, 459 ps at the top (SS); flat not measured | chan-route, top-cts |
-| skew per domain | within 100 ps | 74 ps `clk_orx`, 82 ps `clk_dfe` at the top; flat not measured | top-cts |
-| hold buffers | under 10% of cell area | 1.19% in the partition; top not measured | chan-route |
-| SLVT cells | at most 35% | 10.5% partition, 1.9% top | chan-route, top-groute |
-| utilization at start | 58% partition, 52% top | 57.7%, 52.2% | chan-place, top-place |
-| outline | 3:2 top, partition at most 50 um tall | top die 413.1 x 275.4 um; partition 138.7 x 50.0 um | top-place, chan-place |
-| routing layers | partition M1 to M5, top to M7 | partition routed on M2 to M5; top global route M2 to M7 | chan-route, top-groute |
-| global-route overflow | 0 | 0 partition, 548 top | chan-groute, top-groute |
+| partition setup at SS, `clk_orx` | >= 0 ps | +11.7 ps | chan-signoff2 |
+| partition hold, every mode and corner | >= 0 ps | +2.2 ps (shift, FF) | chan-signoff2 |
+| top setup at SS | >= 0 ps | +142 ps | top-signoff |
+| top hold, every mode and corner | >= 0 ps | func met; shift -5.6 ps hold and -34.5 ps removal (SS) | top-signoff |
+| flat timing, both levels together | setup and hold >= 0 ps | func met at SS, TT, FF (setup +11.7 ps, hold +3.8 ps); shift hold -41 ps (SS), -38 ps (TT) inside the partitions | top-checks |
+| insertion delay, `clk_orx`, `clk_dfe`, flat | at most 595 ps | 443 ps (`clk_dfe`, SS) | top-checks |
+| skew per domain, flat | within 100 ps | 72.7 ps `clk_dfe`, 40.7 ps `clk_orx`, 10.8 ps `hclk` (SS) | top-checks |
+| hold buffers | under 10% of cell area | 1.23% partition, 2.69% top | chan-signoff2, top-route |
+| SLVT cells | at most 35% | 10.5% partition, 1.9% top | chan-signoff2, top-route |
+| outline, frozen | 3:2 top, partition at most 50 um tall | top die 413.1 x 275.4 um (113,768 um2); partition 138.672 x 49.950 um | top-place, chan-place |
+| utilization | 58% partition, 52% top at the start | 58.0% and 51.9% at the floorplan, 52.3% top as routed | floorplan reports, top-route |
+| routing layers | partition M1 to M5, top to M7 | partition M2 to M5, top M2 to M7, 0 router violations at both | chan-route, top-route |
+| static IR drop | 1% partition, 2% top | 0.29% partition; top 2.87% VDD, 2.37% VSS on a 50 um bump grid | chan-signoff2, top-signoff |
+| power, sustained workload | none | 1.71 mW a partition, 84.9 mW the top with its macros | chan-signoff2, top-signoff |
+| DRC and LVS | clean | clean at both levels | chan-signoff2, top-signoff |
 | coverage | 90% lines and branches | top 99.8% lines, 99.7% branches; partition 100% | signoff coverage |
 | mutants | 85% all, 70% control | 90% and 85% | signoff mutants |
-| static IR drop | 1% partition, 2% top | not run | |
 
 ## What is closed and what is open
 
-Closed: the specification, interface and review table; the full RTL with ROT_STAGES 12; the
-self-checking bench, whose ten runs pass on the RTL with a capture rate of 256 cycles, coverage
-above 99% and the mutant bars met; the partition from synthesis to a routed, DRC-clean GDS with
-setup and hold met at SS; the top through global route with setup met at SS.
+Closed: the specification, interface and review table; the RTL, frozen (see below); the
+self-checking bench (ten runs, capture rate 256 cycles, coverage above 99%, mutant bars met); the
+partition from synthesis to a signed-off GDS with its hand-off views; the top from synthesis to a
+routed, DRC- and LVS-clean GDS with its hand-off views; scan through all 20 chains at gate level
+(partitions included); the four-state reset simulation; the frozen outlines. A rebuild of the
+partition from a clean checkout gave byte-identical LEF, Liberty and netlist, and a GDS and SPEF that
+differ only in their date stamps.
 
-Open, each with its figure in `runs/README.rst`:
+Open, each listed in `signoff/pending` with its figure:
 
-- The top has 548 global-route overflows beside the delay-line macros and a 3.3 ps `clk_dfe` hold
-  miss, so it is not detail-routed, and it has no GDS or views yet.
-- The partition's full `signoff` run passes (26 checks passed, 8 not applicable). No full run has been made on the top. `signoff/pending` lists the top's misses.
-- The project's own checks pass on the routed partition (four-state reset, scan shift through all
-  four chains, insertion and skew, flat timing in func at SS, TT and FF and in shift at SS and TT),
-  on the build before the last clock-tree change, which missed shift hold at FF by 0.4 ps and was
-  then rebuilt. They cannot run on the top until it is routed.
-- The top holds 36,894 cells of its own against the plan's 15,000, so the whole block is about
-  142,000 cells against the planned 111,000. The partition is 138.7 um wide against the planned
-  118 um, and the top's core grew to 408.8 x 271.1 um to fit.
+- The top's full `signoff` run misses shift-mode hold by 5.6 ps and removal at the `hclk` reset
+  synchronizer by 34.5 ps (SS), 22 pins over the 320 ps slew limit (the constant `test_mode` net and
+  a few long nets), and IR drop (2.87% VDD, 2.37% VSS against 2%). The shift-hold stage now delays
+  `clk_orx` at its port to the other clocks, buffers `test_mode`, repairs removal and repairs shift
+  hold with a 16 ps margin, and the bump grid is 35 um. The top is being routed again with these.
+- Flat timing of both levels together misses shift-mode hold by up to 41 ps at SS on the partitions'
+  FIFO synchronizers, because the top delivered `clk_orx` to the partitions 65 ps before `clk_dfe`.
+  The `clk_orx` port delay above is meant to close it. Sign-off times the partitions by their
+  Liberty views and cannot see these paths.
+- `make signoff` has not yet run end to end from a clean checkout; the partition's half of it has.
+- The top holds 33,442 logic cells of its own against the plan's 15,000, and the whole block is
+  about 132,000 cells against the planned 111,000.
 - About 200 flops per channel (the ORx input register, configuration registers and NCO) run on the
   ungated clock and toggle while the channel is idle. This costs power only and is listed in
   `doc/design_review.rst`.
-- The RTL is not frozen yet. IR drop and power have not been analysed.
+- `set_max_transition -clock_path` is not used in the SDC, so no own clock-slew check is needed;
+  sign-off's limit of 60 ps at the registers' clock pins applies.
+
+## RTL freeze
+
+The RTL is frozen from commit 4983219 on. From then on an RTL change needs a reason from a report,
+a review finding or a failing test. The outlines that the starting utilizations gave are fixed in
+the floorplan scripts: the top die is 413.100 x 275.400 um (3:2, 113,768 um2, core 408.78 x
+271.08 um), and the partition is 138.672 x 49.950 um (core 137.592 x 48.870 um).
 
 ## Using the repository
 
@@ -69,8 +87,9 @@ Tools needed: OpenROAD and OpenROAD-flow-scripts (`$FLOW_HOME`) with the ASAP7 p
 |---|---|
 | `make -j4 ci` | the test command: lock, design, bench and coverage checks of both levels, mutants of the top, the partition through global placement with its constraint and supply checks, the early sign-off of both levels, and the floorplan and scan check |
 | `make place-dpdc_chan`, `make place-dpdc_top` | synthesis and placement of one level |
-| `make views-dpdc_chan` | routed partition and its hand-off views in `build/handoff/dpdc_chan/` |
-| `make signoff` | every level from a clean checkout to GDS, then `signoff` and the project's own checks (`make checks`, `make check-selftest`) |
+| `make views-dpdc_chan`, `make views-dpdc_top` | a routed level and its hand-off views (GDS, LEF, Liberty per corner, netlist, SPEF, SDC of both modes, hold-buffer report) in `build/handoff/LEVEL/` |
+| `make own-checks` | the project's checks: four-state reset, scan shift, insertion and skew, flat timing, hold-buffer and SLVT shares, and the self-test in which each check fails on a bad input |
+| `make signoff` | every level from a clean checkout to GDS, then `signoff` on each level and the project's own checks |
 
 `build/` holds every result and is never committed. Each stage saves its database and reruns only when
 the content of its inputs changes. Runs use `THREADS=4` unless set otherwise.
