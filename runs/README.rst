@@ -136,10 +136,19 @@ standard-cell area without taps or fill. A dash means that the run did not measu
      - 0
      - 0 (router and sign-off)
      - 5,754
+   * - top-route2
+     - dpdc_top
+     - shift-hold repair with the clk_orx port delay, detailed route, GDS
+     - +142 (sign-off)
+     - 0
+     - -13.3 removal, -6.6 hold (shift, SS, sign-off)
+     - 0
+     - 0 (router)
+     - 5,980
 
 The figures come from the reports under ``build/<level>/reports/`` of each run. The runs from
-chan-route to chan-signoff were made on the flow of commit 2e75f96, and the top's runs from
-top-place2 on, on the flow of commits a2c6164 to c770b0f.
+chan-route to chan-signoff were made on the flow of commit 2e75f96, the top's runs from
+top-place2 to top-route on the flow of commits a2c6164 to c770b0f, and top-route2 on commit 7f8c6dd.
 
 chan-synth-trial: choice of ROT_STAGES
 --------------------------------------
@@ -457,8 +466,15 @@ The IR drop was measured again on the same layout with denser bump grids:
    * - 40 um, 70 bumps
      - under 2%
      - 2.12%
+   * - 35 um, 88 bumps
+     - under 2%
+     - 2.02%
 
-The grid is now 35 um (88 bumps), and the top is being routed again (run top-route2).
+The worst point stays at the delay-line register files on the north edge, and a denser grid moves
+it little, so the drop most likely lies in the grid below the mesh: each 8.4 um wide register file draws its
+1.1 mW through M5 and M6 to M7 straps that stand 21.6 um apart. The grid is now 35 um (88 bumps).
+The next fix is in the top's power grid, with M7 straps over the register files, which needs the top
+rebuilt from its power grid. The top is being routed again (run top-route2) with the timing fixes.
 
 .. image:: img/dpdc_top_final.png
 
@@ -486,3 +502,49 @@ Run on the first routed top with the partition's routed netlist and SPEF in one 
        shift at FF was not run, since the check stopped at the first failure
    * - hold-buffer and SLVT shares
      - PASS: 2.69% and 1.90%
+
+top-route2: the top rerouted with the shift-mode repairs
+--------------------------------------------------------
+
+The shift-hold stage of commit 7f8c6dd put three delay buffers at the ``clk_orx`` port, repaired
+slew with ``test_mode`` free, added ten removal delay buffers and 3,354 hold buffers (16 ps margin),
+and the top was routed again with no router violation. Hold buffers are now 5,173, 6.31% of the
+cell area, against the limit of 10%. The own checks on the result, with the partitions flat:
+
+.. list-table::
+   :header-rows: 1
+
+   * - Check
+     - top-route
+     - top-route2
+   * - ``clk_orx`` insertion at SS, flat
+     - 302 to 342 ps
+     - 377 to 427 ps (skew 50.3 ps)
+   * - ``clk_dfe`` insertion at SS, flat
+     - 370 to 443 ps
+     - 372 to 443 ps (skew 71.0 ps)
+   * - flat shift hold at SS
+     - -41.0 ps, 28 endpoints
+     - -6.6 ps, 1 endpoint
+   * - flat shift hold at FF
+     - not run
+     - -3.2 ps, 4 endpoints (partition FIFO flags)
+   * - flat shift removal at SS
+     - -40.8 ps
+     - -14.2 ps
+   * - flat func timing at SS, TT, FF
+     - PASS
+     - PASS
+   * - scan shift, 20 chains
+     - PASS
+     - PASS
+
+The partitions' inner misses are nearly closed. Two remain at the top, and sign-off sees them too:
+removal of ``hresetn`` at the ``hclk`` reset synchronizer (-13.3 ps, SS) and hold from
+``u_capture_writer.abort_toggle`` to its ``hclk`` synchronizer (-6.6 ps, SS). The removal repair
+had read the port budgets before the ``clk_orx`` delay moved the clocks' mean, which is the
+reference of every port in shift mode, so it stopped 25 ps short. The shift-hold stage now reads the
+SDC again after that delay. Slew is over the limit on eight pins (worst ``input344/Y``, 388 ps), long
+nets that repair left within its 10% margin before extraction.
+
+.. image:: img/dpdc_top_final.png

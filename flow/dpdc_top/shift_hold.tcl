@@ -49,6 +49,11 @@ for {set count 0} {$count < 3} {incr count} {
   insert_buffer -buffer_cell $clock_delay_buffer -net [get_nets clk_orx] -location [list $delay_x $delay_y] \
     -buffer_name clk_orx_shift_delay$count
 }
+
+# Read the SDC again, so that the port budgets follow the delayed tree
+read_sdc constraints/$design.shift.sdc
+unset_case_analysis [get_ports test_mode]
+set_propagated_clock [all_clocks]
 estimate_parasitics -global_routing
 
 # Repair slew and capacitance with test_mode free

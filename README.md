@@ -10,12 +10,13 @@ decimate the 2457.6 Msps ORx stream by four. The block is built in ASAP7 at 1228
 
 ![Routed top level](runs/img/dpdc_top_final_small.png)
 
-Neither level of the design is signed off as a whole yet. The partition `dpdc_chan` passes its full
-`signoff` run (SIGNOFF PASS, run chan-signoff2). The top `dpdc_top` is routed, and its first full
-run (run top-signoff) passed 26 checks and failed four: shift-mode hold and removal, slew, IR drop
-and the run record. The flow changes for those misses are committed and the top is being routed
-again (run top-route2). The RTL is frozen. Figures come from the runs in the last column, on the
-flow of commit 4983219 and later as `runs/README.rst` states for each run.
+The design is not signed off yet. The partition `dpdc_chan` passes its full
+`signoff` run (SIGNOFF PASS, run chan-signoff2). The top `dpdc_top` is routed and LVS-clean. In its full
+run on the second routed top (run top-route2), 27 checks passed and three missed, all listed in
+`signoff/pending` (shift-mode removal and hold, slew on eight pins, VSS IR drop 2.02%); its DRC
+check was still running when this was written, and it passed on the first routed top. The figures
+below come from the runs in the last column, described in `runs/README.rst`; the top's come from the
+flow of commit 7f8c6dd. The RTL is frozen.
 
 | target | limit | measured | run |
 |---|---|---|---|
@@ -24,19 +25,19 @@ flow of commit 4983219 and later as `runs/README.rst` states for each run.
 | ROT_STAGES | 12 to 16, nearest 24,000 cells | 12 (25,956 cells) | chan-synth-trial |
 | partition setup at SS, `clk_orx` | >= 0 ps | +11.7 ps | chan-signoff2 |
 | partition hold, every mode and corner | >= 0 ps | +2.2 ps (shift, FF) | chan-signoff2 |
-| top setup at SS | >= 0 ps | +142 ps | top-signoff |
-| top hold, every mode and corner | >= 0 ps | func met; shift -5.6 ps hold and -34.5 ps removal (SS) | top-signoff |
-| flat timing, both levels together | setup and hold >= 0 ps | func met at SS, TT, FF (setup +11.7 ps, hold +3.8 ps); shift hold -41 ps (SS), -38 ps (TT) inside the partitions | top-checks |
-| insertion delay, `clk_orx`, `clk_dfe`, flat | at most 595 ps | 443 ps (`clk_dfe`, SS) | top-checks |
-| skew per domain, flat | within 100 ps | 72.7 ps `clk_dfe`, 40.7 ps `clk_orx`, 10.8 ps `hclk` (SS) | top-checks |
-| hold buffers | under 10% of cell area | 1.23% partition, 2.69% top | chan-signoff2, top-route |
-| SLVT cells | at most 35% | 10.5% partition, 1.9% top | chan-signoff2, top-route |
+| top setup at SS | >= 0 ps | +142 ps | top-route2 |
+| top hold, every mode and corner | >= 0 ps | func met; shift -6.6 ps hold and -13.3 ps removal (SS) | top-route2 |
+| flat timing, both levels in one session | setup and hold >= 0 ps | func met at SS, TT, FF (setup +11.7 ps, hold +7.5 ps at FF); shift hold -6.6 ps (SS), -0.6 ps (TT), -3.2 ps (FF), removal -14.2 ps (SS) | top-route2 |
+| insertion delay, `clk_orx`, `clk_dfe`, flat | at most 595 ps | 443 ps (`clk_dfe`, SS) | top-route2 |
+| skew per domain, flat | within 100 ps | 71.0 ps `clk_dfe`, 50.3 ps `clk_orx`, 10.8 ps `hclk` (SS) | top-route2 |
+| hold buffers | under 10% of cell area | 1.23% partition, 6.31% top | chan-signoff2, top-route2 |
+| SLVT cells | at most 35% | 10.5% partition, 1.8% top | chan-signoff2, top-route2 |
 | outline, frozen | 3:2 top, partition at most 50 um tall | top die 413.1 x 275.4 um (113,768 um2); partition 138.672 x 49.950 um | top-place, chan-place |
-| utilization | 58% partition, 52% top at the start | 58.0% and 51.9% at the floorplan, 52.3% top as routed | floorplan reports, top-route |
-| routing layers | partition M1 to M5, top to M7 | partition M2 to M5, top M2 to M7, 0 router violations at both | chan-route, top-route |
-| static IR drop | 1% partition, 2% top | 0.29% partition; top 2.87% VDD, 2.37% VSS on a 50 um bump grid | chan-signoff2, top-signoff |
-| power, sustained workload | none | 1.71 mW a partition, 84.9 mW the top with its macros | chan-signoff2, top-signoff |
-| DRC and LVS | clean | clean at both levels | chan-signoff2, top-signoff |
+| utilization | 58% partition, 52% top at the start | 58.0% and 51.9% at the floorplan, 52.5% top as routed | floorplan reports, top-route2 |
+| routing layers | partition M1 to M5, top to M7 | partition M2 to M5, top M2 to M7, 0 router violations at both | chan-route, top-route2 |
+| static IR drop | 1% partition, 2% top | 0.29% partition; top VSS 2.02%, VDD within, on a 35 um bump grid | chan-signoff2, top-route2 |
+| power, sustained workload | none | 1.71 mW a partition, 84.9 mW the top with its macros | chan-signoff2, top-route |
+| DRC and LVS | clean | clean at both levels (top DRC from top-route, LVS from top-route2) | chan-signoff2, top-route, top-route2 |
 | coverage | 90% lines and branches | top 99.8% lines, 99.7% branches; partition 100% | signoff coverage |
 | mutants | 85% all, 70% control | 90% and 85% | signoff mutants |
 
@@ -45,37 +46,37 @@ flow of commit 4983219 and later as `runs/README.rst` states for each run.
 Closed: the specification, interface and review table; the RTL, frozen (see below); the
 self-checking bench (ten runs, capture rate 256 cycles, coverage above 99%, mutant bars met); the
 partition from synthesis to a signed-off GDS with its hand-off views; the top from synthesis to a
-routed, DRC- and LVS-clean GDS with its hand-off views; scan through all 20 chains at gate level
-(partitions included); the four-state reset simulation; the frozen outlines. A rebuild of the
+routed, LVS-clean GDS with its hand-off views (DRC-clean on the first routing); scan through all 20 chains at gate level,
+partitions included; the four-state reset simulation; the frozen outlines. A rebuild of the
 partition from a clean checkout gave byte-identical LEF, Liberty and netlist, and a GDS and SPEF that
 differ only in their date stamps.
 
 Open, each listed in `signoff/pending` with its figure:
 
-- The top's full `signoff` run misses shift-mode hold by 5.6 ps and removal at the `hclk` reset
-  synchronizer by 34.5 ps (SS), 22 pins over the 320 ps slew limit (the constant `test_mode` net and
-  a few long nets), and IR drop (2.87% VDD, 2.37% VSS against 2%). The shift-hold stage now delays
-  `clk_orx` at its port to the other clocks, buffers `test_mode`, repairs removal and repairs shift
-  hold with a 16 ps margin, and the bump grid is 35 um. The top is being routed again with these.
-- Flat timing of both levels together misses shift-mode hold by up to 41 ps at SS on the partitions'
-  FIFO synchronizers, because the top delivered `clk_orx` to the partitions 65 ps before `clk_dfe`.
-  The `clk_orx` port delay above is meant to close it. Sign-off times the partitions by their
-  Liberty views and cannot see these paths.
-- `make signoff` has not yet run end to end from a clean checkout; the partition's half of it has.
+- Shift-mode removal of `hresetn` at the `hclk` reset synchronizer (-13.3 ps) and hold into the
+  `abort_toggle` synchronizer (-6.6 ps) at SS, seen by sign-off and by flat timing. Flat timing also
+  shows -3.2 ps at FF on the partitions' FIFO overflow synchronizers. The shift-hold stage now reads
+  the port budgets again after the `clk_orx` delay; that flow is committed and its run had not
+  finished when these figures were taken.
+- Slew over 320 ps on eight pins at SS (worst 388 ps).
+- VSS IR drop of 2.02% at the delay-line register files; the likely fix is M7 straps over those
+  macros in the top's power grid, which needs the top rebuilt from its grid.
+- `make signoff` has not yet run end to end from a clean checkout; the partition's half has.
 - The top holds 33,442 logic cells of its own against the plan's 15,000, and the whole block is
   about 132,000 cells against the planned 111,000.
 - About 200 flops per channel (the ORx input register, configuration registers and NCO) run on the
   ungated clock and toggle while the channel is idle. This costs power only and is listed in
   `doc/design_review.rst`.
-- `set_max_transition -clock_path` is not used in the SDC, so no own clock-slew check is needed;
-  sign-off's limit of 60 ps at the registers' clock pins applies.
+- The SDC sets no `set_max_transition -clock_path`, so no own clock-slew check is run; sign-off's
+  limit of 60 ps at the registers' clock pins applies and passes.
 
 ## RTL freeze
 
-The RTL is frozen from commit 4983219 on. From then on an RTL change needs a reason from a report,
-a review finding or a failing test. The outlines that the starting utilizations gave are fixed in
-the floorplan scripts: the top die is 413.100 x 275.400 um (3:2, 113,768 um2, core 408.78 x
-271.08 um), and the partition is 138.672 x 49.950 um (core 137.592 x 48.870 um).
+The RTL is frozen; it was last changed before commit 5d4b19e. From now on an RTL change needs a
+reason from a report, a review finding or a failing test. The outlines that the starting
+utilizations gave are fixed in the floorplan scripts: the top die is 413.100 x 275.400 um (3:2,
+113,768 um2, core 408.78 x 271.08 um), and the partition is 138.672 x 49.950 um (core 137.592 x
+48.870 um).
 
 ## Using the repository
 
