@@ -11,10 +11,12 @@ decimate the 2457.6 Msps ORx stream by four. The block is built in ASAP7 at 1228
 ![Routed top level](runs/img/dpdc_top_final_small.png)
 
 The design is not signed off yet. The partition `dpdc_chan` passes its full
-`signoff` run (SIGNOFF PASS, run chan-signoff2). The top `dpdc_top` is routed and LVS-clean. In its full
-run on the second routed top (run top-route2), 27 checks passed and three missed, all listed in
-`signoff/pending` (shift-mode removal and hold, slew on eight pins, VSS IR drop 2.02%); its DRC
-check was still running when this was written, and it passed on the first routed top. The figures
+`signoff` run (SIGNOFF PASS, run chan-signoff2). The top `dpdc_top` is routed, DRC- and LVS-clean. Its full
+run on the second routed top (run top-route2) passed 26 checks, DRC and LVS among them, and ended
+SIGNOFF FAIL: three misses are open in `signoff/pending` (shift-mode removal and hold, slew on eight
+pins, VSS IR drop 2.02%), and the record check failed only because the pending list still held a row
+for it. That row is removed and the run's figures are recorded in `runs/signoff.csv`; no run has
+been made since to show the resulting verdict. The figures
 below come from the runs in the last column, described in `runs/README.rst`; the top's come from the
 flow of commit 7f8c6dd. The RTL is frozen.
 
@@ -25,7 +27,7 @@ flow of commit 7f8c6dd. The RTL is frozen.
 | ROT_STAGES | 12 to 16, nearest 24,000 cells | 12 (25,956 cells) | chan-synth-trial |
 | partition setup at SS, `clk_orx` | >= 0 ps | +11.7 ps | chan-signoff2 |
 | partition hold, every mode and corner | >= 0 ps | +2.2 ps (shift, FF) | chan-signoff2 |
-| top setup at SS | >= 0 ps | +142 ps | top-route2 |
+| top setup at SS | >= 0 ps | +142.6 ps | top-route2 |
 | top hold, every mode and corner | >= 0 ps | func met; shift -6.6 ps hold and -13.3 ps removal (SS) | top-route2 |
 | flat timing, both levels in one session | setup and hold >= 0 ps | func met at SS, TT, FF (setup +11.7 ps, hold +7.5 ps at FF); shift hold -6.6 ps (SS), -0.6 ps (TT), -3.2 ps (FF), removal -14.2 ps (SS) | top-route2 |
 | insertion delay, `clk_orx`, `clk_dfe`, flat | at most 595 ps | 443 ps (`clk_dfe`, SS) | top-route2 |
@@ -36,8 +38,8 @@ flow of commit 7f8c6dd. The RTL is frozen.
 | utilization | 58% partition, 52% top at the start | 58.0% and 51.9% at the floorplan, 52.5% top as routed | floorplan reports, top-route2 |
 | routing layers | partition M1 to M5, top to M7 | partition M2 to M5, top M2 to M7, 0 router violations at both | chan-route, top-route2 |
 | static IR drop | 1% partition, 2% top | 0.29% partition; top VSS 2.02%, VDD within, on a 35 um bump grid | chan-signoff2, top-route2 |
-| power, sustained workload | none | 1.71 mW a partition, 84.9 mW the top with its macros | chan-signoff2, top-route |
-| DRC and LVS | clean | clean at both levels (top DRC from top-route, LVS from top-route2) | chan-signoff2, top-route, top-route2 |
+| power, sustained workload | none | 1.71 mW a partition, 85.1 mW the top with its macros and partitions | chan-signoff2, top-route2 |
+| DRC and LVS | clean | clean at both levels | chan-signoff2, top-route2 |
 | coverage | 90% lines and branches | top 99.8% lines, 99.7% branches; partition 100% | signoff coverage |
 | mutants | 85% all, 70% control | 90% and 85% | signoff mutants |
 
@@ -46,7 +48,7 @@ flow of commit 7f8c6dd. The RTL is frozen.
 Closed: the specification, interface and review table; the RTL, frozen (see below); the
 self-checking bench (ten runs, capture rate 256 cycles, coverage above 99%, mutant bars met); the
 partition from synthesis to a signed-off GDS with its hand-off views; the top from synthesis to a
-routed, LVS-clean GDS with its hand-off views (DRC-clean on the first routing); scan through all 20 chains at gate level,
+routed, DRC- and LVS-clean GDS with its hand-off views; scan through all 20 chains at gate level,
 partitions included; the four-state reset simulation; the frozen outlines. A rebuild of the
 partition from a clean checkout gave byte-identical LEF, Liberty and netlist, and a GDS and SPEF that
 differ only in their date stamps.
