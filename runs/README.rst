@@ -542,9 +542,46 @@ cell area, against the limit of 10%. The own checks on the result, with the part
 The partitions' inner misses are nearly closed. Two remain at the top, and sign-off sees them too:
 removal of ``hresetn`` at the ``hclk`` reset synchronizer (-13.3 ps, SS) and hold from
 ``u_capture_writer.abort_toggle`` to its ``hclk`` synchronizer (-6.6 ps, SS). The removal repair
-had read the port budgets before the ``clk_orx`` delay moved the clocks' mean, which is the
-reference of every port in shift mode, so it stopped 25 ps short. The shift-hold stage now reads the
-SDC again after that delay. Slew is over the limit on eight pins (worst ``input344/Y``, 388 ps), long
+stopped at +16.6 ps by its own estimate, about 30 ps from sign-off's figure. A first guess was that
+it had read the port budgets before the ``clk_orx`` delay moved the clocks' mean, the reference of
+every port in shift mode, so the shift-hold stage now reads the SDC again after that delay (commit
+d89c290). Run top-route3 refuted it (below). Slew is over the limit on eight pins (worst ``input344/Y``, 388 ps), long
 nets that repair left within its 10% margin before extraction.
 
 .. image:: img/dpdc_top_final.png
+
+top-route3: port budgets read again after the clk_orx delay
+-----------------------------------------------------------
+
+The top was routed again on the flow of commit d89c290, with no router violation. Only the timing
+checks of sign-off (``--only slack,electrical``) and the own flat shift checks were run on it, so its
+DRC, LVS, IR and power were not judged:
+
+.. list-table::
+   :header-rows: 1
+
+   * - Figure
+     - top-route2
+     - top-route3
+   * - shift removal at SS, sign-off
+     - -13.3 ps
+     - -12.9 ps
+   * - shift hold at SS, sign-off
+     - -6.6 ps
+     - -7.3 ps
+   * - pins over the slew limit at SS
+     - 8
+     - 6
+   * - flat shift hold at SS / TT / FF
+     - -6.6 / -0.6 / -3.2 ps
+     - -7.3 / -0.6 / -1.2 ps
+   * - flat shift removal at SS
+     - -14.2 ps
+     - -13.3 ps
+   * - setup at SS, sign-off
+     - +142.6 ps
+     - +104.3 ps
+
+The removal miss did not move, so the gap between the flow's estimate and sign-off on the
+``hresetn`` path is not the port reference. Its cause has not been found; reading the path in
+both tools side by side is the next step.

@@ -57,9 +57,9 @@ Open, each listed in `signoff/pending` with its figure:
 
 - Shift-mode removal of `hresetn` at the `hclk` reset synchronizer (-13.3 ps) and hold into the
   `abort_toggle` synchronizer (-6.6 ps) at SS, seen by sign-off and by flat timing. Flat timing also
-  shows -3.2 ps at FF on the partitions' FIFO overflow synchronizers. The shift-hold stage now reads
-  the port budgets again after the `clk_orx` delay; that flow is committed and its run had not
-  finished when these figures were taken.
+  shows -3.2 ps at FF on the partitions' FIFO overflow synchronizers. The flow of commit d89c290 reads the
+  port budgets again after the `clk_orx` delay; its run (top-route3, timing checks only) left the
+  removal miss at -12.9 ps, so that was not the cause, which is still open.
 - Slew over 320 ps on eight pins at SS (worst 388 ps).
 - VSS IR drop of 2.02% at the delay-line register files; the likely fix is M7 straps over those
   macros in the top's power grid, which needs the top rebuilt from its grid.
