@@ -21,7 +21,9 @@ FORCE:
 # Synthesis in ORFS
 # DONT_USE_CELLS goes on the command line, since the platform's config.mk overwrites it. ORFS
 # judges its own inputs by date, so its results are cleared whenever the stamp says that ours changed.
-# YOSYS_FLAGS is emptied because the stock -v 3 hides the front end's error messages.
+# YOSYS_FLAGS is emptied because the stock -v 3 hides the front end's error messages. ORFS stops at
+# the Yosys netlist, since the layout stages read the netlist and not ORFS's database. On failure the
+# ORFS logs are shown as well.
 # $(1) level, $(2) sources, $(3) more ORFS variables
 define synthesis
 build/$(1)/stamps/synth.sha: FORCE
@@ -32,9 +34,10 @@ build/$(1)/1_synth.v: build/$(1)/stamps/synth.sha
 	@mkdir -p build/$(1)/logs build/orfs/$(1)
 	rm -rf build/orfs/$(1)/*
 	$(ORFS_MAKE) DESIGN_CONFIG=flow/$(1)/config.mk WORK_HOME=build/orfs/$(1) NUM_CORES=$(THREADS) \
-	  DONT_USE_CELLS="$(SYNTH_DONT_USE)" ASAP7_USE_VT="$(VT_LIST)" YOSYS_FLAGS= $(3) synth \
-	  > build/$(1)/logs/synth.log 2>&1 || { tail -30 build/$(1)/logs/synth.log; exit 1; }
-	cp build/orfs/$(1)/results/asap7/$(1)/base/1_synth.sdc build/$(1)/1_synth.sdc
+	  DONT_USE_CELLS="$(SYNTH_DONT_USE)" ASAP7_USE_VT="$(VT_LIST)" YOSYS_FLAGS= $(3) \
+	  build/orfs/$(1)/results/asap7/$(1)/base/1_2_yosys.v > build/$(1)/logs/synth.log 2>&1 \
+	  || { tail -30 build/$(1)/logs/synth.log; tail -n 20 build/orfs/$(1)/logs/asap7/$(1)/base/*.log; exit 1; }
+	cp build/orfs/$(1)/results/asap7/$(1)/base/1_2_yosys.sdc build/$(1)/1_synth.sdc
 	cp build/orfs/$(1)/results/asap7/$(1)/base/1_2_yosys.v $$@
 	@grep -E "Chip area|cells$$$$" build/orfs/$(1)/reports/asap7/$(1)/base/synth_stat.txt | tail -2 | sed 's/^ */synth: /'
 endef

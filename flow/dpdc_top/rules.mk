@@ -24,8 +24,9 @@ build/dpdc_top/1_synth.v: build/dpdc_top/stamps/synth.sha
 	rm -rf build/orfs/dpdc_top/*
 	$(ORFS_MAKE) DESIGN_CONFIG=flow/dpdc_top/config.mk WORK_HOME=build/orfs/dpdc_top NUM_CORES=$(THREADS) \
 	  ASAP7_USE_VT="$(VT_LIST)" $(TOP_ORFS_RESULTS)/1_2_yosys.v \
-	  > build/dpdc_top/logs/synth.log 2>&1 || { tail -30 build/dpdc_top/logs/synth.log; exit 1; }
-	cp $(TOP_ORFS_RESULTS)/1_synth.sdc build/dpdc_top/1_synth.sdc
+	  > build/dpdc_top/logs/synth.log 2>&1 \
+	  || { tail -30 build/dpdc_top/logs/synth.log; tail -n 20 build/orfs/dpdc_top/logs/asap7/dpdc_top/base/*.log; exit 1; }
+	cp $(TOP_ORFS_RESULTS)/1_2_yosys.sdc build/dpdc_top/1_synth.sdc
 	cp $(TOP_ORFS_RESULTS)/1_2_yosys.v $@
 	@grep -E "Chip area|cells$$" build/orfs/dpdc_top/reports/asap7/dpdc_top/base/synth_stat.txt | tail -2 | sed 's/^ */synth: /'
 
