@@ -228,23 +228,27 @@ adopt_fenced_cells cts
 detailed_placement
 estimate_parasitics -placement
 
-# Delay hclk to the latency of the clk_dfe registers
+# Delay hclk to just ahead of the clk_dfe registers
 # In shift mode one test clock drives all three ports, so each path between hclk and the other
-# domains becomes a hold path across the difference of their trees, about 300 ps at SS.
+# domains becomes a hold path across the difference of their trees, about 300 ps at SS. Routing
+# takes about 30 ps from the placement estimate of the clk_dfe tree and little from the hclk delay
+# chain. With hclk balanced to the estimate, shift-mode removal at the hclk reset synchronizer read
+# +16.6 ps in the flow and -12.9 ps at sign-off (run top-route3), so hclk lands 30 ps ahead.
 set hclk_net [[$block findBTerm hclk] getNet]
 foreach net_load [$hclk_net getITerms] {
   if {[$net_load isInputSignal]} {
     set hclk_head "[[$net_load getInst] getName]/[[$net_load getMTerm] getName]"
   }
 }
-set target [register_mean clk_dfe]
+set hclk_lead_ps 30
+set target [expr {[register_mean clk_dfe] - $hclk_lead_ps}]
 set count 0
 while {$count < 40 && [register_mean hclk] < $target - $step} {
   set hclk_head [delay_branch hclk $hclk_head hclk_delay$count]
   incr count
 }
 puts [format "cts: hclk registers at %.0f ps, clk_dfe registers at %.0f, %d delay buffers" \
-  [register_mean hclk] $target $count]
+  [register_mean hclk] [register_mean clk_dfe] $count]
 adopt_fenced_cells cts
 detailed_placement
 estimate_parasitics -placement

@@ -36,13 +36,27 @@ add_pdn_connect -grid core -layers {M8 M9} -cut_pitch 0.114
 set sram_masters {}
 foreach inst [[ord::get_db_block] getInsts] {
   set master [$inst getMaster]
-  if {[$master isBlock] && [$master getName] ne "dpdc_chan" && [$master getName] ni $sram_masters} {
-    lappend sram_masters [$master getName]
+  set name [$master getName]
+  if {[$master isBlock] && $name ni {dpdc_chan fakeregfile_128x64} && $name ni $sram_masters} {
+    lappend sram_masters $name
   }
 }
 define_pdn_grid -name sram -voltage_domains CORE -macro -cells $sram_masters -halo [lrepeat 4 $macro_halo_um]
 add_pdn_connect -grid sram -layers {M4 M5}
 add_pdn_connect -grid sram -layers {M5 M6}
+
+# Reinforce the grid over the delay-line register files
+# Each 8.4 um wide register file draws 1.1 mW, and the core grid gave it one or two M5 straps of a
+# rail and M7 straps 21.6 um apart, which left the worst VSS drop of the top there (2.02% in run
+# top-route2). Denser M5 straps and M7 straps over the two macros carry their current to the mesh.
+define_pdn_grid -name regfile -voltage_domains CORE -macro -cells fakeregfile_128x64 \
+  -halo [lrepeat 4 $macro_halo_um]
+add_pdn_stripe -grid regfile -layer M5 -width 0.12 -spacing 0.072 -pitch 1.08 -offset 0.3
+add_pdn_stripe -grid regfile -layer M7 -width 0.544 -spacing 0.128 -pitch 2.7 -offset 0.5
+add_pdn_connect -grid regfile -layers {M4 M5}
+add_pdn_connect -grid regfile -layers {M5 M6}
+add_pdn_connect -grid regfile -layers {M6 M7} -cut_pitch {0.34 0.08}
+add_pdn_connect -grid regfile -layers {M7 M8}
 
 # Join the partitions' M5 supply pins to the M6 straps that cross them
 define_pdn_grid -name partition -voltage_domains CORE -macro -cells dpdc_chan -halo [lrepeat 4 $macro_halo_um]

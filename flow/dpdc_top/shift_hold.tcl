@@ -58,8 +58,10 @@ estimate_parasitics -global_routing
 
 # Repair slew and capacitance with test_mode free
 # test_mode is constant in both modes, so its net was never buffered. The margins cover the
-# difference between the routed estimates and the extracted layout.
-repair_design -slew_margin 10 -cap_margin 10
+# difference between the routed estimates and the extracted layout, which reached 35% on the long
+# nets over the partitions (run top-route3: 388 ps against the limit of 320 on chan_data and the
+# partitions' input nets, estimated under 288).
+repair_design -slew_margin 30 -cap_margin 20
 
 # Repair removal at the reset synchronizers
 # Hold repair leaves recovery and removal alone, so delay buffers go ahead of each failing reset pin
