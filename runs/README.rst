@@ -585,3 +585,40 @@ DRC, LVS, IR and power were not judged:
 The removal miss did not move, so the gap between the flow's estimate and sign-off on the
 ``hresetn`` path is not the port reference. Its cause has not been found; reading the path in
 both tools side by side is the next step.
+
+top-ir-trial: grid over the delay-line register files
+-----------------------------------------------------
+
+The worst VSS drop of top-route2 lay on ``u_dly1.u_macro``, one of the two 8.4 um wide register
+files of the delay line on the north edge. The core grid gives such a macro one or two M5 straps of
+each rail and M7 straps 21.6 um apart. To judge a fix before rebuilding, the routed database of
+top-route3 was given its grid again by ``pdngen -ripup``, once unchanged and once with a grid of its
+own over each register file (M5 straps on a 1.08 um pitch and M7 straps on a 2.7 um pitch, joined
+to M4, M6 and M8), and sign-off's ``ir`` and ``grid`` checks were run on both. Signal wires were left
+where they were, so neither database was judged for DRC or LVS.
+
+.. list-table::
+   :header-rows: 1
+
+   * - Grid
+     - Worst drop
+     - Where
+   * - as built
+     - 2.02% (14.1 mV, VSS)
+     - ``u_dly1.u_macro``
+   * - with the register-file grid
+     - 1.18% (8.2 mV, VSS)
+     - fill beside the register files
+
+The grid check passed on the second database. The register-file grid is now part of
+``flow/dpdc_top/pdn.tcl`` (commit 05d946c).
+
+eco-trial2: detailed routing from a routed database
+---------------------------------------------------
+
+The ECO of top-route was tried again without any repair. The routed database was read, the wires
+of one net were removed and ``detailed_route`` was started on four threads. It assigned tracks to
+178,911 vertical and 131,447 horizontal wires, the same counts as the full route of the top, so
+the router lays out every net again from the guides. An ECO on the routed top therefore costs a
+full detailed route (70 minutes on eight threads), and the run was stopped. Repairs stay in the
+stages before routing.

@@ -65,8 +65,12 @@ repair_design -slew_margin 30 -cap_margin 20
 
 # Repair removal at the reset synchronizers
 # Hold repair leaves recovery and removal alone, so delay buffers go ahead of each failing reset pin
-# one at a time.
+# one at a time. The reset ports are timed from a clk_dfe register at the mean arrival, and routing
+# takes about 30 ps from that register's estimated clock arrival. The hresetn removal read +16.6 ps
+# here and -12.9 ps at sign-off (run top-route3), and at least +19.2 and -12.2 ps (run top-route4),
+# so the margin is 50 ps.
 set shift_hold_margin_ps 16
+set removal_margin_ps 50
 proc worst_removal {} {
   set paths [find_timing_paths -path_delay min -path_group asynchronous -group_path_count 1]
   if {[llength $paths] == 0} {
@@ -76,9 +80,9 @@ proc worst_removal {} {
   return [list [get_property $path slack] [get_full_name [get_property $path endpoint]]]
 }
 set removal_buffers 0
-while {$removal_buffers < 20} {
+while {$removal_buffers < 40} {
   set worst [worst_removal]
-  if {[llength $worst] == 0 || [lindex $worst 0] >= $shift_hold_margin_ps} {
+  if {[llength $worst] == 0 || [lindex $worst 0] >= $removal_margin_ps} {
     break
   }
   insert_buffer -buffer_cell BUFx2_ASAP7_75t_R -load_pins [get_pins [lindex $worst 1]] \
