@@ -145,10 +145,20 @@ standard-cell area without taps or fill. A dash means that the run did not measu
      - 0
      - 0 (router)
      - 5,980
+   * - top-route4
+     - dpdc_top
+     - reinforced grid, hclk ahead of clk_dfe, detailed route, GDS
+     - +112 (sign-off)
+     - 0
+     - -12.2 removal (shift, SS, sign-off), hold met
+     - 0
+     - 0 (router and sign-off)
+     - 6,010
 
 The figures come from the reports under ``build/<level>/reports/`` of each run. The runs from
 chan-route to chan-signoff were made on the flow of commit 2e75f96, the top's runs from
-top-place2 to top-route on the flow of commits a2c6164 to c770b0f, and top-route2 on commit 7f8c6dd.
+top-place2 to top-route on the flow of commits a2c6164 to c770b0f, top-route2 on commit 7f8c6dd and
+top-route4 on commit 05d946c.
 
 chan-synth-trial: choice of ROT_STAGES
 --------------------------------------
@@ -622,3 +632,47 @@ of one net were removed and ``detailed_route`` was started on four threads. It a
 the router lays out every net again from the guides. An ECO on the routed top therefore costs a
 full detailed route (70 minutes on eight threads), and the run was stopped. Repairs stay in the
 stages before routing.
+
+top-route4: the reinforced grid, hclk ahead of clk_dfe, a wider slew margin
+---------------------------------------------------------------------------
+
+The top was rebuilt from its power grid on the flow of commit 05d946c. The register files got the
+grid of top-ir-trial, ``hclk`` was balanced 30 ps ahead of the estimated ``clk_dfe`` mean (13
+delay buffers instead of 14), and the shift-hold stage repaired slew with a 30% margin. The router
+left no violation. Sign-off's full run (excerpt in ``runs/reports/top-route4-signoff.txt``):
+
+.. list-table::
+   :header-rows: 1
+
+   * - Figure
+     - top-route3
+     - top-route4
+   * - shift removal at SS / TT / FF
+     - -12.9 ps at SS
+     - -12.2 / -8.7 / -5.8 ps
+   * - shift hold at SS
+     - -7.3 ps
+     - met
+   * - pins over the slew limit
+     - 6
+     - 0
+   * - worst static IR drop
+     - 2.02% (top-route2)
+     - 1.18% (VDD), 1.16% (VSS)
+   * - setup at SS, func
+     - +104.3 ps
+     - +112.1 ps
+   * - hold at FF, func
+     - \-
+     - +9.2 ps
+   * - hold buffers
+     - \-
+     - 5,421 (cell share check PASS)
+
+The removal miss stayed, and its cause is now clear. In the routed database with sign-off's
+parasitics at SS, OpenROAD gives the same -12.2 ps, so the gap to the flow lies in the estimate.
+The reset ports are timed from ``u_ref_delay.stage[853]``, a ``clk_dfe`` register at the mean
+arrival, and routing takes about 30 ps from that register's estimated clock arrival. Moving
+``hclk`` earlier moved the reset synchronizer's clock by 26 ps, but the removal loop then stopped
+one buffer sooner, since it repairs to its own estimate (three delay buffers on the path instead of
+four). The loop now repairs removal to a margin of 50 ps (commit da50f5f).

@@ -10,15 +10,14 @@ decimate the 2457.6 Msps ORx stream by four. The block is built in ASAP7 at 1228
 
 ![Routed top level](runs/img/dpdc_top_final_small.png)
 
-The design is not signed off yet. The partition `dpdc_chan` passes its full
-`signoff` run (SIGNOFF PASS, run chan-signoff2). The top `dpdc_top` is routed, DRC- and LVS-clean. Its full
-run on the second routed top (run top-route2) passed 26 checks, DRC and LVS among them, and ended
-SIGNOFF FAIL: three misses are open in `signoff/pending` (shift-mode removal and hold, slew on eight
-pins, VSS IR drop 2.02%), and the record check failed only because the pending list still held a row
-for it. That row is removed and the run's figures are recorded in `runs/signoff.csv`; no run has
-been made since to show the resulting verdict. The figures
-below come from the runs in the last column, described in `runs/README.rst`; the top's come from the
-flow of commit 7f8c6dd. The RTL is frozen.
+The design is not signed off yet. The partition `dpdc_chan` passes its full `signoff` run
+(SIGNOFF PASS, run chan-signoff2). The top `dpdc_top` is routed, DRC- and LVS-clean, and its full run
+on the fourth routed top (run top-route4, flow of commit 05d946c) passed 26 checks. One sign-off miss
+is open in `signoff/pending`: shift-mode removal of `hresetn` at the `hclk` reset synchronizer
+(-12.2 ps at SS). That run also failed the checks ir and electrical only because the pending list
+still named them, and both rows are now removed. The flow of commit da50f5f repairs removal to a
+wider margin, and the top is being routed again with it (run top-route5). The figures below come
+from the runs in the last column, described in `runs/README.rst`. The RTL is frozen.
 
 | target | limit | measured | run |
 |---|---|---|---|
@@ -27,19 +26,19 @@ flow of commit 7f8c6dd. The RTL is frozen.
 | ROT_STAGES | 12 to 16, nearest 24,000 cells | 12 (25,956 cells) | chan-synth-trial |
 | partition setup at SS, `clk_orx` | >= 0 ps | +11.7 ps | chan-signoff2 |
 | partition hold, every mode and corner | >= 0 ps | +2.2 ps (shift, FF) | chan-signoff2 |
-| top setup at SS | >= 0 ps | +142.6 ps | top-route2 |
-| top hold, every mode and corner | >= 0 ps | func met; shift -6.6 ps hold and -13.3 ps removal (SS) | top-route2 |
+| top setup at SS | >= 0 ps | +112.1 ps | top-route4 |
+| top hold, every mode and corner | >= 0 ps | hold met (func +9.2 ps at FF); shift removal -12.2 ps (SS), -8.7 ps (TT), -5.8 ps (FF) | top-route4 |
 | flat timing, both levels in one session | setup and hold >= 0 ps | func met at SS, TT, FF (setup +11.7 ps, hold +7.5 ps at FF); shift hold -6.6 ps (SS), -0.6 ps (TT), -3.2 ps (FF), removal -14.2 ps (SS) | top-route2 |
 | insertion delay, `clk_orx`, `clk_dfe`, flat | at most 595 ps | 443 ps (`clk_dfe`, SS) | top-route2 |
 | skew per domain, flat | within 100 ps | 71.0 ps `clk_dfe`, 50.3 ps `clk_orx`, 10.8 ps `hclk` (SS) | top-route2 |
-| hold buffers | under 10% of cell area | 1.23% partition, 6.31% top | chan-signoff2, top-route2 |
-| SLVT cells | at most 35% | 10.5% partition, 1.8% top | chan-signoff2, top-route2 |
+| hold buffers | under 10% of cell area | 1.23% partition, 6.58% top | chan-signoff2, top-route4 |
+| SLVT cells | at most 35% | 10.5% partition, 1.76% top | chan-signoff2, top-route4 |
 | outline, frozen | 3:2 top, partition at most 50 um tall | top die 413.1 x 275.4 um (113,768 um2); partition 138.672 x 49.950 um | top-place, chan-place |
-| utilization | 58% partition, 52% top at the start | 58.0% and 51.9% at the floorplan, 52.5% top as routed | floorplan reports, top-route2 |
-| routing layers | partition M1 to M5, top to M7 | partition M2 to M5, top M2 to M7, 0 router violations at both | chan-route, top-route2 |
-| static IR drop | 1% partition, 2% top | 0.29% partition; top VSS 2.02%, VDD within, on a 35 um bump grid | chan-signoff2, top-route2 |
-| power, sustained workload | none | 1.71 mW a partition, 85.1 mW the top with its macros and partitions | chan-signoff2, top-route2 |
-| DRC and LVS | clean | clean at both levels | chan-signoff2, top-route2 |
+| utilization | 58% partition, 52% top at the start | 58.0% and 51.9% at the floorplan, 52.5% top as routed | floorplan reports, top-route4 |
+| routing layers | partition M1 to M5, top to M7 | partition M2 to M5, top M2 to M7, 0 router violations at both | chan-route, top-route4 |
+| static IR drop | 1% partition, 2% top | 0.29% partition; top 1.18% (VDD), 1.16% (VSS) on a 35 um bump grid | chan-signoff2, top-route4 |
+| power, sustained workload | none | 1.71 mW a partition, 85.1 mW the top with its macros and partitions | chan-signoff2, top-route4 |
+| DRC and LVS | clean | clean at both levels | chan-signoff2, top-route4 |
 | coverage | 90% lines and branches | top 99.8% lines, 99.7% branches; partition 100% | signoff coverage |
 | mutants | 85% all, 70% control | 90% and 85% | signoff mutants |
 
@@ -55,14 +54,12 @@ differ only in their date stamps.
 
 Open, each listed in `signoff/pending` with its figure:
 
-- Shift-mode removal of `hresetn` at the `hclk` reset synchronizer (-13.3 ps) and hold into the
-  `abort_toggle` synchronizer (-6.6 ps) at SS, seen by sign-off and by flat timing. Flat timing also
-  shows -3.2 ps at FF on the partitions' FIFO overflow synchronizers. The flow of commit d89c290 reads the
-  port budgets again after the `clk_orx` delay; its run (top-route3, timing checks only) left the
-  removal miss at -12.9 ps, so that was not the cause, which is still open.
-- Slew over 320 ps on eight pins at SS (worst 388 ps).
-- VSS IR drop of 2.02% at the delay-line register files; the likely fix is M7 straps over those
-  macros in the top's power grid, which needs the top rebuilt from its grid.
+- Shift-mode removal of `hresetn` at the `hclk` reset synchronizer, -12.2 ps at SS (top-route4).
+  The reset ports are timed from a `clk_dfe` register at the mean arrival, and routing takes about
+  30 ps from that register's estimated clock arrival, so the flow's removal repair stopped short.
+  It now repairs to a 50 ps margin.
+- Flat timing of both levels has not been run on top-route4. On top-route2 it showed the removal
+  miss above and shift-mode hold of -3.2 ps at FF on the partitions' FIFO overflow synchronizers.
 - `make signoff` has not yet run end to end from a clean checkout; the partition's half has.
 - The top holds 33,442 logic cells of its own against the plan's 15,000, and the whole block is
   about 132,000 cells against the planned 111,000.
