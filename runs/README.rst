@@ -154,11 +154,20 @@ standard-cell area without taps or fill. A dash means that the run did not measu
      - 0
      - 0 (router and sign-off)
      - 6,010
+   * - top-route5
+     - dpdc_top
+     - removal repaired to 50 ps, detailed route, GDS
+     - +111 (sign-off)
+     - 0
+     - +9.6 (func, FF, sign-off)
+     - 0
+     - 0 (router and sign-off)
+     - 6,011
 
 The figures come from the reports under ``build/<level>/reports/`` of each run. The runs from
 chan-route to chan-signoff were made on the flow of commit 2e75f96, the top's runs from
 top-place2 to top-route on the flow of commits a2c6164 to c770b0f, top-route2 on commit 7f8c6dd and
-top-route4 on commit 05d946c.
+top-route4 on commit 05d946c and top-route5 on commit da50f5f.
 
 chan-synth-trial: choice of ROT_STAGES
 --------------------------------------
@@ -676,3 +685,47 @@ arrival, and routing takes about 30 ps from that register's estimated clock arri
 ``hclk`` earlier moved the reset synchronizer's clock by 26 ps, but the removal loop then stopped
 one buffer sooner, since it repairs to its own estimate (three delay buffers on the path instead of
 four). The loop now repairs removal to a margin of 50 ps (commit da50f5f).
+
+top-route5: removal repaired to a 50 ps margin
+----------------------------------------------
+
+The top was rerouted from its shift-hold stage on the flow of commit da50f5f. The removal loop
+added 20 delay buffers ahead of the six reset-synchronizer pins (8 in top-route4) and stopped with
+the worst removal at +52.7 ps in the flow's estimate. The router left no violation, and the full
+sign-off run ended SIGNOFF PASS with 29 checks passed (excerpt in ``runs/reports/top-route5-signoff.txt``).
+
+.. list-table::
+   :header-rows: 1
+
+   * - Figure
+     - top-route4
+     - top-route5
+   * - shift removal at SS, sign-off
+     - -12.2 ps
+     - +53.0 ps
+   * - worst hold, every mode and corner, sign-off
+     - met but for removal
+     - +9.6 ps (func, FF)
+   * - setup at SS, func, sign-off
+     - +112.1 ps
+     - +111.4 ps
+   * - static IR drop, worst rail
+     - 1.18%
+     - 1.17% (VDD), 1.16% (VSS)
+   * - hold-buffer share
+     - 6.58%
+     - 6.57% (5,421 buffers)
+
+The own checks (``make own-checks``, summary in ``runs/reports/top-route5-checks.txt``) passed the
+four-state reset simulation, scan shift through all 20 chains, the insertion and skew checks
+(SS: ``clk_dfe`` 369.9 to 442.6 ps, skew 72.6 ps; ``clk_orx`` 376.1 to 428.5 ps, 52.4 ps; ``hclk``
+407.9 to 419.3 ps, 11.4 ps), and flat timing of both levels in func mode at SS, TT and FF and in
+shift mode at SS and TT. Flat shift-mode timing at FF fails by 0.8 ps on two endpoints inside
+``u_chan0`` and ``u_chan1``, from ``dfe_reset_n`` to the first stage of the clock gate's reset
+synchronizer. Sign-off times the partitions by their Liberty views and cannot see these paths, and
+the partition's own sign-off passes every hold path, the worst by +2.2 ps. The top delivers
+``clk_orx`` and ``clk_dfe`` to those two partitions with a little more skew than the partition's own
+SDC assumes. The paths in the other direction, such as the FIFO overflow flag of ``u_chan2``
+(+1.4 ps here, -0.4 ps in top-route3), pull the other way, so moving a clock at the top trades one
+miss for another. The fix is a wider shift-mode hold margin inside the partition, which means
+rebuilding both levels, and it is left open.

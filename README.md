@@ -10,14 +10,12 @@ decimate the 2457.6 Msps ORx stream by four. The block is built in ASAP7 at 1228
 
 ![Routed top level](runs/img/dpdc_top_final_small.png)
 
-The design is not signed off yet. The partition `dpdc_chan` passes its full `signoff` run
-(SIGNOFF PASS, run chan-signoff2). The top `dpdc_top` is routed, DRC- and LVS-clean, and its full run
-on the fourth routed top (run top-route4, flow of commit 05d946c) passed 26 checks. One sign-off miss
-is open in `signoff/pending`: shift-mode removal of `hresetn` at the `hclk` reset synchronizer
-(-12.2 ps at SS). That run also failed the checks ir and electrical only because the pending list
-still named them, and both rows are now removed. The flow of commit da50f5f repairs removal to a
-wider margin, and the top is being routed again with it (run top-route5). The figures below come
-from the runs in the last column, described in `runs/README.rst`. The RTL is frozen.
+Both levels are signed off by `signoff`. The partition `dpdc_chan` passes its full run (SIGNOFF
+PASS, run chan-signoff2), and so does the top `dpdc_top` (SIGNOFF PASS with 29 checks passed, run
+top-route5, flow of commit da50f5f). One of the project's own checks is open: flat timing of both
+levels in shift mode at FF misses hold by 0.8 ps inside two partitions, on paths that sign-off
+cannot see (see below). The figures below come from the runs in the last column, described in
+`runs/README.rst`. The RTL is frozen.
 
 | target | limit | measured | run |
 |---|---|---|---|
@@ -26,41 +24,43 @@ from the runs in the last column, described in `runs/README.rst`. The RTL is fro
 | ROT_STAGES | 12 to 16, nearest 24,000 cells | 12 (25,956 cells) | chan-synth-trial |
 | partition setup at SS, `clk_orx` | >= 0 ps | +11.7 ps | chan-signoff2 |
 | partition hold, every mode and corner | >= 0 ps | +2.2 ps (shift, FF) | chan-signoff2 |
-| top setup at SS | >= 0 ps | +112.1 ps | top-route4 |
-| top hold, every mode and corner | >= 0 ps | hold met (func +9.2 ps at FF); shift removal -12.2 ps (SS), -8.7 ps (TT), -5.8 ps (FF) | top-route4 |
-| flat timing, both levels in one session | setup and hold >= 0 ps | func met at SS, TT, FF (setup +11.7 ps, hold +7.5 ps at FF); shift hold -6.6 ps (SS), -0.6 ps (TT), -3.2 ps (FF), removal -14.2 ps (SS) | top-route2 |
-| insertion delay, `clk_orx`, `clk_dfe`, flat | at most 595 ps | 443 ps (`clk_dfe`, SS) | top-route2 |
-| skew per domain, flat | within 100 ps | 71.0 ps `clk_dfe`, 50.3 ps `clk_orx`, 10.8 ps `hclk` (SS) | top-route2 |
-| hold buffers | under 10% of cell area | 1.23% partition, 6.58% top | chan-signoff2, top-route4 |
-| SLVT cells | at most 35% | 10.5% partition, 1.76% top | chan-signoff2, top-route4 |
+| top setup at SS | >= 0 ps | +111.4 ps | top-route5 |
+| top hold, every mode and corner | >= 0 ps | +9.6 ps (func, FF); shift-mode removal +53.0 ps (SS) | top-route5 |
+| flat timing, both levels in one session | setup and hold >= 0 ps | func met at SS, TT, FF (setup +11.7 ps at SS, hold +7.5 ps at FF); shift met at SS and TT; shift hold -0.8 ps at FF inside `u_chan0` and `u_chan1` | top-route5 |
+| insertion delay, `clk_orx`, `clk_dfe`, flat | at most 595 ps | 442.6 ps (`clk_dfe`, SS) | top-route5 |
+| skew per domain, flat | within 100 ps | 72.6 ps `clk_dfe`, 52.4 ps `clk_orx`, 11.4 ps `hclk` (SS) | top-route5 |
+| hold buffers | under 10% of cell area | 1.23% partition, 6.57% top | chan-signoff2, top-route5 |
+| SLVT cells | at most 35% | 10.5% partition, 1.76% top | chan-signoff2, top-route5 |
 | outline, frozen | 3:2 top, partition at most 50 um tall | top die 413.1 x 275.4 um (113,768 um2); partition 138.672 x 49.950 um | top-place, chan-place |
-| utilization | 58% partition, 52% top at the start | 58.0% and 51.9% at the floorplan, 52.5% top as routed | floorplan reports, top-route4 |
-| routing layers | partition M1 to M5, top to M7 | partition M2 to M5, top M2 to M7, 0 router violations at both | chan-route, top-route4 |
-| static IR drop | 1% partition, 2% top | 0.29% partition; top 1.18% (VDD), 1.16% (VSS) on a 35 um bump grid | chan-signoff2, top-route4 |
-| power, sustained workload | none | 1.71 mW a partition, 85.1 mW the top with its macros and partitions | chan-signoff2, top-route4 |
-| DRC and LVS | clean | clean at both levels | chan-signoff2, top-route4 |
+| utilization | 58% partition, 52% top at the start | 58.0% and 51.9% at the floorplan, 52.5% top as routed | floorplan reports, top-route5 |
+| routing layers | partition M1 to M5, top to M7 | partition M2 to M5, top M2 to M7, 0 router violations at both | chan-route, top-route5 |
+| static IR drop | 1% partition, 2% top | 0.29% partition; top 1.17% (VDD), 1.16% (VSS) on a 35 um bump grid | chan-signoff2, top-route5 |
+| power, sustained workload | none | 1.71 mW a partition, 85.1 mW the top with its macros and partitions | chan-signoff2, top-route5 |
+| DRC and LVS | clean | clean at both levels | chan-signoff2, top-route5 |
 | coverage | 90% lines and branches | top 99.8% lines, 99.7% branches; partition 100% | signoff coverage |
 | mutants | 85% all, 70% control | 90% and 85% | signoff mutants |
 
 ## What is closed and what is open
 
 Closed: the specification, interface and review table; the RTL, frozen (see below); the
-self-checking bench (ten runs, capture rate 256 cycles, coverage above 99%, mutant bars met); the
-partition from synthesis to a signed-off GDS with its hand-off views; the top from synthesis to a
-routed, DRC- and LVS-clean GDS with its hand-off views; scan through all 20 chains at gate level,
-partitions included; the four-state reset simulation; the frozen outlines. A rebuild of the
-partition from a clean checkout gave byte-identical LEF, Liberty and netlist, and a GDS and SPEF that
-differ only in their date stamps.
+self-checking bench (ten runs, capture rate 256 cycles, coverage above 99%, mutant bars met); both
+levels from synthesis to a signed-off GDS with their hand-off views; scan through all 20 chains at
+gate level, partitions included; the four-state reset simulation; the frozen outlines. A rebuild of
+the partition from a clean checkout gave byte-identical LEF, Liberty and netlist and passed its
+full sign-off again.
 
-Open, each listed in `signoff/pending` with its figure:
+Open, each listed in `signoff/pending`:
 
-- Shift-mode removal of `hresetn` at the `hclk` reset synchronizer, -12.2 ps at SS (top-route4).
-  The reset ports are timed from a `clk_dfe` register at the mean arrival, and routing takes about
-  30 ps from that register's estimated clock arrival, so the flow's removal repair stopped short.
-  It now repairs to a 50 ps margin.
-- Flat timing of both levels has not been run on top-route4. On top-route2 it showed the removal
-  miss above and shift-mode hold of -3.2 ps at FF on the partitions' FIFO overflow synchronizers.
-- `make signoff` has not yet run end to end from a clean checkout; the partition's half has.
+- Flat timing of both levels in shift mode at FF misses hold by 0.8 ps on two endpoints inside
+  `u_chan0` and `u_chan1`, from `dfe_reset_n` to the first stage of the clock gate's reset
+  synchronizer. The partition alone passes every hold path by at least 2.2 ps, and the top's
+  skew between `clk_orx` and `clk_dfe` at those partitions takes the rest. The fix is a wider
+  shift-mode hold margin inside the partition and a rebuild of both levels.
+- `make signoff` has run end to end from a clean checkout only up to the top's sign-off: the
+  partition's half passed and reproduced its views exactly, and the top was built to its hand-off
+  views on the flow of commit 05d946c, one commit before the signed-off flow.
+Also noted, and not a sign-off item:
+
 - The top holds 33,442 logic cells of its own against the plan's 15,000, and the whole block is
   about 132,000 cells against the planned 111,000.
 - About 200 flops per channel (the ORx input register, configuration registers and NCO) run on the
