@@ -46,8 +46,21 @@ set clock_delay_buffer BUFx4_ASAP7_75t_L
 set clock_delay_step_ps 24
 set hold_margin_ps 10
 
+# Shift mode: the shift SDC's hold uncertainty, and the spread between clk_orx and clk_dfe at the
+# partition's pins that the top may deliver, which crossings between the two trees are repaired for
+set shift_hold_uncertainty_ps 8
+set shift_clock_spread_ps 30
+
 # Routing
 set min_routing_layer M2
 set max_routing_layer M5
 set min_clock_routing_layer M4
 set global_route_adjustment 0.25
+
+# Post-route ECO
+# The repair sessions on the routed database mend what is still missed, to these margins. The slew and
+# capacitance margins are nil there, so that only real misses are rebuffered and rerouted.
+set eco_setup_margin_ps 0
+set eco_hold_margin_ps 4
+set eco_slew_margin_pct 0
+set eco_cap_margin_pct 0
