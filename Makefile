@@ -12,6 +12,7 @@ ROUTE_THREADS ?= 8
 include flow/common/platform.mk
 
 OPENROAD := openroad -exit -no_init -threads $(THREADS)
+OPENROAD_ROUTE := openroad -exit -no_init -threads $(ROUTE_THREADS)
 ORFS_MAKE := $(MAKE) --no-print-directory -f $(FLOW_HOME)/Makefile
 PROGRESS := grep --line-buffered -E '^[a-z_]+: ' || true
 
@@ -58,6 +59,61 @@ $(4): build/$(1)/stamps/$(2).sha
 	@test -s $$@ || { echo "$(2): $(1) wrote no $$@"; exit 1; }
 endef
 
+# Post-route ECO: a repair session for each mode, then routing of the nets whose wires it removed
+# $(1) level, $(2) more inputs
+define eco_stages
+build/$(1)/stamps/eco_func.sha: build/$(1)/5_route.odb FORCE
+	@scripts/stamp.sh $(1)/eco_func build/$(1)/5_route.odb flow/common/eco_extract.tcl flow/common/eco_repair.tcl \
+	  flow/$(1)/settings.tcl \
+	  flow/common/load_corners.tcl flow/common/flow_sdc.tcl flow/common/parasitics.tcl flow/common/platform.mk \
+	  constraints/$(1).func.sdc $(2)
+
+build/$(1)/stamps/eco_shift.sha: build/$(1)/5_3_eco_func.odb FORCE
+	@scripts/stamp.sh $(1)/eco_shift build/$(1)/5_3_eco_func.odb flow/common/eco_extract.tcl flow/common/eco_repair.tcl \
+	  flow/$(1)/settings.tcl flow/common/load_corners.tcl flow/common/parasitics.tcl flow/common/platform.mk \
+	  constraints/$(1).shift.sdc $(2)
+
+build/$(1)/stamps/eco_route.sha: build/$(1)/5_4_eco_shift.odb FORCE
+	@scripts/stamp.sh $(1)/eco_route build/$(1)/5_4_eco_shift.odb flow/common/eco_route.tcl \
+	  flow/$(1)/settings.tcl flow/common/load_platform.tcl flow/common/platform.mk
+
+build/$(1)/5_3_eco_func.odb: build/$(1)/stamps/eco_func.sha
+	@echo "eco_func: $(1), log build/$(1)/logs/eco_func.log"
+	@mkdir -p build/$(1)/logs build/$(1)/reports
+	@IN_DB=build/$(1)/5_route.odb SPEF=build/$(1)/eco_func.spef $$(OPENROAD) flow/common/eco_extract.tcl \
+	  > build/$(1)/logs/eco_func_extract.log 2>&1 \
+	  || { tail -20 build/$(1)/logs/eco_func_extract.log; echo "eco_func: $(1) extraction FAILED"; exit 1; }
+	@LEVEL=$(1) MODE=func BUILD=build/$(1) IN_DB=build/$(1)/5_route.odb SPEF=build/$(1)/eco_func.spef OUT_DB=$$@ \
+	  REPORT=build/$(1)/reports/eco_func.rpt $$(OPENROAD) flow/common/eco_repair.tcl 2>&1 \
+	  | tee build/$(1)/logs/eco_func.log | { $$(PROGRESS); } \
+	  || { tail -20 build/$(1)/logs/eco_func.log; echo "eco_func: $(1) FAILED"; exit 1; }
+	@test -s $$@ || { echo "eco_func: $(1) wrote no $$@"; exit 1; }
+
+build/$(1)/5_4_eco_shift.odb: build/$(1)/stamps/eco_shift.sha
+	@echo "eco_shift: $(1), log build/$(1)/logs/eco_shift.log"
+	@IN_DB=build/$(1)/5_3_eco_func.odb SPEF=build/$(1)/eco_shift.spef $$(OPENROAD) flow/common/eco_extract.tcl \
+	  > build/$(1)/logs/eco_shift_extract.log 2>&1 \
+	  || { tail -20 build/$(1)/logs/eco_shift_extract.log; echo "eco_shift: $(1) extraction FAILED"; exit 1; }
+	@LEVEL=$(1) MODE=shift BUILD=build/$(1) IN_DB=build/$(1)/5_3_eco_func.odb SPEF=build/$(1)/eco_shift.spef OUT_DB=$$@ \
+	  REPORT=build/$(1)/reports/eco_shift.rpt $$(OPENROAD) flow/common/eco_repair.tcl 2>&1 \
+	  | tee build/$(1)/logs/eco_shift.log | { $$(PROGRESS); } \
+	  || { tail -20 build/$(1)/logs/eco_shift.log; echo "eco_shift: $(1) FAILED"; exit 1; }
+	@test -s $$@ || { echo "eco_shift: $(1) wrote no $$@"; exit 1; }
+
+build/$(1)/5_5_eco.odb: build/$(1)/stamps/eco_route.sha
+	@echo "eco_route: $(1), log build/$(1)/logs/eco_route.log"
+	@LEVEL=$(1) BUILD=build/$(1) IN_DB=build/$(1)/5_4_eco_shift.odb OUT_DB=$$@ \
+	  REPORT=build/$(1)/reports/eco_route.rpt $$(OPENROAD_ROUTE) flow/common/eco_route.tcl 2>&1 \
+	  | tee build/$(1)/logs/eco_route.log | { $$(PROGRESS); } \
+	  || { tail -20 build/$(1)/logs/eco_route.log; echo "eco_route: $(1) FAILED"; exit 1; }
+	@test -s $$@ || { echo "eco_route: $(1) wrote no $$@"; exit 1; }
+
+.PHONY: eco-$(1)
+eco-$(1): build/$(1)/5_5_eco.odb
+	@cat build/$(1)/reports/eco_func.rpt build/$(1)/reports/eco_shift.rpt build/$(1)/reports/eco_route.rpt \
+	  | grep -v '^reroute '
+endef
+
 # Partition
 CHAN_RTL = $(sort $(wildcard rtl/chan/*.sv)) rtl/lib/clock_gate.sv rtl/lib/sync_bit.sv rtl/lib/sync_bus.sv
 CHAN_SDC := constraints/dpdc_chan.func.sdc
@@ -78,9 +134,10 @@ $(eval $(call openroad_stage,dpdc_chan,cts,build/dpdc_chan/3_chains.odb,build/dp
 $(eval $(call openroad_stage,dpdc_chan,global_route,build/dpdc_chan/4_cts.odb,build/dpdc_chan/5_1_global_route.odb,\
   $(CHAN_TIMING) $(CHAN_CORNERS)))
 $(eval $(call openroad_stage,dpdc_chan,shift_hold,build/dpdc_chan/5_1_global_route.odb,build/dpdc_chan/5_2_shift_hold.odb,\
-  $(CHAN_TIMING) flow/common/load_corners.tcl constraints/dpdc_chan.shift.sdc))
+  $(CHAN_TIMING) flow/common/load_corners.tcl flow/common/scan_chains.tcl constraints/dpdc_chan.shift.sdc))
 $(eval $(call openroad_stage,dpdc_chan,route,build/dpdc_chan/5_2_shift_hold.odb,build/dpdc_chan/5_route.odb))
-$(eval $(call openroad_stage,dpdc_chan,final,build/dpdc_chan/5_route.odb,build/dpdc_chan/6_final.odb))
+$(eval $(call eco_stages,dpdc_chan))
+$(eval $(call openroad_stage,dpdc_chan,final,build/dpdc_chan/5_5_eco.odb,build/dpdc_chan/6_final.odb))
 
 # Routing runs take more threads, and only for themselves
 build/dpdc_chan/5_1_global_route.odb build/dpdc_chan/5_route.odb: \
@@ -272,20 +329,33 @@ clean-dpdc_chan:
 	rm -rf build/dpdc_chan build/orfs/dpdc_chan $(CHAN_HANDOFF)
 
 # Sign-off of every level
-# The partition runs whole first, since the top's check 'levels' reads its verdict. Every step runs
-# even when one before it fails, and the target fails at the end if any did.
+# The partition's sign-off runs beside the top's layout, and the own checks beside the top's sign-off.
+# The top's sign-off starts only once the partition's has ended, since its check 'levels' reads that
+# verdict. Every step runs even when one before it fails, and the target fails at the end if any did.
+# SIGNOFF_ARGS is given to both sign-off runs (--record writes runs/signoff.csv).
+SIGNOFF_ARGS ?=
 .PHONY: signoff
 signoff:
-	@failed=""; \
-	$(MAKE) views || failed="$$failed views"; \
-	signoff run signoff/dpdc_chan.toml --out build/signoff/dpdc_chan || failed="$$failed signoff-dpdc_chan"; \
-	signoff run signoff/dpdc_top.toml --out build/signoff/dpdc_top || failed="$$failed signoff-dpdc_top"; \
+	@mkdir -p build/signoff; failed=""; \
+	$(MAKE) views-dpdc_chan || failed="$$failed views-dpdc_chan"; \
+	{ signoff run signoff/dpdc_chan.toml --out build/signoff/dpdc_chan $(SIGNOFF_ARGS) \
+	  > build/signoff/dpdc_chan.log 2>&1; } & chan_signoff=$$!; \
+	$(MAKE) views-dpdc_top || failed="$$failed views-dpdc_top"; \
+	wait $$chan_signoff || failed="$$failed signoff-dpdc_chan"; \
+	tail -3 build/signoff/dpdc_chan.log; \
+	{ signoff run signoff/dpdc_top.toml --out build/signoff/dpdc_top $(SIGNOFF_ARGS) \
+	  > build/signoff/dpdc_top.log 2>&1; } & top_signoff=$$!; \
 	$(MAKE) -k own-checks || failed="$$failed own-checks"; \
+	wait $$top_signoff || failed="$$failed signoff-dpdc_top"; \
+	tail -3 build/signoff/dpdc_top.log; \
 	if [ -n "$$failed" ]; then echo "signoff: FAILED:$$failed"; exit 1; fi; \
 	echo "signoff: PASS every level and every own check"
 
 # The project's own checks
 -include mk/checks.mk
+-include mk/handoff.mk
+-include mk/units.mk
 
 .PHONY: own-checks
-own-checks: checks check-selftest cell-shares-dpdc_chan cell-shares-dpdc_top
+own-checks: checks check-selftest cell-shares-dpdc_chan cell-shares-dpdc_top check-handoff-dpdc_chan \
+  check-handoff-dpdc_top check-handoff-selftest

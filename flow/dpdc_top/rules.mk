@@ -56,16 +56,18 @@ $(eval $(call openroad_stage,dpdc_top,global_route,build/dpdc_top/4_cts.odb,buil
 $(eval $(call openroad_stage,dpdc_top,shift_hold,build/dpdc_top/5_1_global_route.odb,build/dpdc_top/5_2_shift_hold.odb,\
   $(TOP_TIMING) $(CHAN_VIEWS) flow/common/load_corners.tcl flow/dpdc_top/fences.tcl))
 $(eval $(call openroad_stage,dpdc_top,route,build/dpdc_top/5_2_shift_hold.odb,build/dpdc_top/5_route.odb))
-$(eval $(call openroad_stage,dpdc_top,final,build/dpdc_top/5_route.odb,build/dpdc_top/6_final.odb))
+$(eval $(call eco_stages,dpdc_top,$(CHAN_VIEWS) flow/dpdc_top/fences.tcl))
+$(eval $(call openroad_stage,dpdc_top,final,build/dpdc_top/5_5_eco.odb,build/dpdc_top/6_final.odb))
 
 # Routing runs take more threads, and only for themselves
 build/dpdc_top/5_1_global_route.odb build/dpdc_top/5_route.odb: \
   private OPENROAD := openroad -exit -no_init -threads $(ROUTE_THREADS)
 
 # Build the partition's views before any layout stage reads them
-TOP_LAYOUT_STAGES := floorplan pdn scan global_place place chains cts global_route shift_hold route final
+TOP_LAYOUT_STAGES := floorplan pdn scan global_place place chains cts global_route shift_hold route eco_func \
+  eco_shift eco_route final
 TOP_LAYOUT_DBS := 2_floorplan 2_pdn 2_scan 3_1_global_place 3_place 3_chains 4_cts 5_1_global_route 5_2_shift_hold \
-  5_route 6_final
+  5_route 5_3_eco_func 5_4_eco_shift 5_5_eco 6_final
 $(foreach stage,$(TOP_LAYOUT_STAGES),build/dpdc_top/stamps/$(stage).sha): $(CHAN_VIEWS)
 
 $(foreach db,$(TOP_LAYOUT_DBS),build/dpdc_top/$(db).odb): export MACRO_LEFS := $(TOP_MACRO_LEFS)
@@ -148,8 +150,12 @@ build/dpdc_top/6_final.gds: build/dpdc_top/stamps/gds.sha
 # a session, and one SPEF, since ASAP7 has one set of extraction rules.
 TOP_HANDOFF := build/handoff/dpdc_top
 
+# The views keep a hold arc on scan_in, which the functional SDC leaves unchecked, since the chip
+# times its shift path through that port against them.
 build/dpdc_top/dpdc_top.abstract.sdc: constraints/dpdc_top.func.sdc
-	grep -v '^set_driving_cell' $< > $@
+	grep -v -e '^set_driving_cell' -e '^set_false_path -hold -from \[get_ports scan_in\*\]' $< > $@
+	@grep -q '^set_false_path -hold -from \[get_ports scan_in\*\]' $< \
+	  || { echo "abstract: the scan_in hold exception of $< has changed"; rm $@; exit 1; }
 
 build/dpdc_top/stamps/abstract.sha: build/dpdc_top/6_final.odb FORCE
 	@scripts/stamp.sh dpdc_top/abstract build/dpdc_top/6_final.odb flow/common/abstract.tcl flow/dpdc_top/settings.tcl

@@ -46,3 +46,11 @@ set max_insertion_ps 595
 
 # Global routing
 set global_route_adjustment 0.25
+
+# Post-route ECO
+# The repair sessions on the routed database mend what is still missed, to these margins. The slew and
+# capacitance margins are nil there, so that only real misses are rebuffered and rerouted.
+set eco_setup_margin_ps 0
+set eco_hold_margin_ps 4
+set eco_slew_margin_pct 0
+set eco_cap_margin_pct 0

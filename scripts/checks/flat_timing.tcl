@@ -82,13 +82,23 @@ if {![llength [find_timing_paths -path_delay max -group_path_count 1]]} {
   lappend failures "no path is timed"
 }
 
-# List the worst endpoints of each check
+# List the worst endpoints of each check, in each group and overall
 foreach side {max min} {
-  puts $report ""
-  puts $report "[expr {$side eq "max" ? "Setup" : "Hold"}]: worst endpoints of each group"
+  set check_name [expr {$side eq "max" ? "Setup" : "Hold"}]
+  set rows {}
   foreach path_end [find_timing_paths -path_delay $side -group_path_count 10 -endpoint_path_count 1] {
-    puts $report [format "  %9.1f  %-60s %s" [get_property $path_end slack] \
-      [get_full_name [get_property $path_end startpoint]] [get_full_name [get_property $path_end endpoint]]]
+    lappend rows [list [get_property $path_end slack] [get_full_name [get_property $path_end startpoint]] \
+      [get_full_name [get_property $path_end endpoint]]]
+  }
+  puts $report ""
+  puts $report "$check_name: worst endpoints of each group"
+  foreach row $rows {
+    puts $report [format "  %9.1f  %-60s %s" {*}$row]
+  }
+  puts $report ""
+  puts $report "$check_name: ten worst endpoints"
+  foreach row [lrange [lsort -real -index 0 $rows] 0 9] {
+    puts $report [format "  %9.1f  %-60s %s" {*}$row]
   }
 }
 puts $report ""

@@ -1,0 +1,199 @@
+# Post-route ECO: repair of one mode on the routed database
+
+# Usage: LEVEL=dpdc_chan MODE=func|shift BUILD=... IN_DB=... SPEF=... OUT_DB=... REPORT=... openroad eco_repair.tcl
+# Reads the routed database with parasitics extracted from its wires, repairs slew, capacitance,
+# setup and hold misses of the mode against the ECO margins of the level's settings, places only the
+# new and resized cells, and removes the wires of every net whose pins changed or moved. Incremental
+# global routing gives those nets new guides; the detailed router then routes only the nets without
+# wires (flow/common/eco_route.tcl). A run that changes nothing writes the database unchanged.
+
+source flow/common/load_corners.tcl
+set level $::env(LEVEL)
+set mode $::env(MODE)
+source flow/$level/settings.tcl
+if {$level eq "dpdc_top"} {
+  source flow/dpdc_top/fences.tcl
+  # The SRAMs have a typical view only, which serves both corners.
+  foreach corner_name {SS FF} {
+    foreach lib $::env(MACRO_LIBS) {
+      read_liberty -corner $corner_name [string map [list CORNER $corner_name] $lib]
+    }
+  }
+}
+read_db $::env(IN_DB)
+set block [ord::get_db_block]
+
+# Take margins given on the command line over the level's own
+foreach name {eco_setup_margin_ps eco_hold_margin_ps} {
+  if {[info exists ::env([string toupper $name])]} {
+    set $name $::env([string toupper $name])
+  }
+}
+
+# Constraints of the mode
+# In functional mode the scan enable stays free, as in the flow, so that the shift hops are timed on
+# the functional trees. In shift mode the clock gates' test enable is freed, since OpenSTA passes no
+# edge through a gate whose test enable is held.
+set ::clock_tree_built 1
+if {$mode eq "func"} {
+  source flow/common/flow_sdc.tcl
+} elseif {$mode eq "shift"} {
+  read_sdc constraints/$design.shift.sdc
+  unset_case_analysis [get_ports test_mode]
+} else {
+  error "eco: MODE must be func or shift, not '$mode'"
+}
+set_propagated_clock [all_clocks]
+set_dont_use $::env(REPAIR_DONT_USE)
+set_routing_layers -signal $min_routing_layer-$max_routing_layer \
+  -clock $min_clock_routing_layer-$max_routing_layer
+
+# Parasitics of the routed wires at both corners
+# The SPEF comes from eco_extract.tcl, run on the same database. Nets that an earlier ECO session left
+# without wires have none, which counts them as unloaded.
+source flow/common/parasitics.tcl
+foreach corner_name {SS FF} {
+  read_spef -corner $corner_name $::env(SPEF)
+}
+
+# Give each net's pins and their places, to find the nets that the repair touched
+proc net_signatures {block} {
+  set signatures [dict create]
+  foreach net [$block getNets] {
+    if {[$net isSpecial]} {
+      continue
+    }
+    set pins {}
+    foreach iterm [$net getITerms] {
+      set inst [$iterm getInst]
+      lappend pins "[$inst getName]/[[$iterm getMTerm] getName]@[join [$inst getLocation] ,]/[[$inst getMaster] getName]"
+    }
+    foreach bterm [$net getBTerms] {
+      lappend pins [$bterm getName]
+    }
+    dict set signatures [$net getName] [lsort $pins]
+  }
+  return $signatures
+}
+
+# Give the worst slack of setup or hold at a corner, in ps, or "none" without constrained paths
+# One path comes back for each path group, so the worst is the least of them.
+proc worst_slack {side corner_name} {
+  set slacks [lmap path [find_timing_paths -path_delay $side -corner $corner_name -group_path_count 1] {
+    get_property $path slack
+  }]
+  if {![llength $slacks]} {
+    return none
+  }
+  return [format %.1f [tcl::mathfunc::min {*}$slacks]]
+}
+
+# Count the pins over their slew or capacitance limit
+proc limit_misses {} {
+  return [list [sta::max_slew_violation_count] [sta::max_capacitance_violation_count]]
+}
+
+set masters_before [dict create]
+foreach inst [$block getInsts] {
+  if {[[$inst getMaster] getType] ne "CORE_SPACER"} {
+    dict set masters_before [$inst getName] [[$inst getMaster] getName]
+  }
+}
+set signatures_before [net_signatures $block]
+set report [open $::env(REPORT) w]
+puts $report "ECO of $level in $mode mode on [file tail $::env(IN_DB)]"
+puts $report "margins: setup $eco_setup_margin_ps ps, hold $eco_hold_margin_ps ps"
+set before [dict create]
+foreach corner_name {SS FF} {
+  dict set before setup_$corner_name [worst_slack max $corner_name]
+  dict set before hold_$corner_name [worst_slack min $corner_name]
+}
+dict set before limits [limit_misses]
+puts "eco: $mode before: [dict get $before]"
+
+# Repair
+# The fill comes out so that new cells find room; it goes back in eco_route.tcl.
+remove_fillers
+global_route -start_incremental
+repair_design -slew_margin $eco_slew_margin_pct -cap_margin $eco_cap_margin_pct
+if {$mode eq "func"} {
+  repair_timing -setup -setup_margin $eco_setup_margin_ps -skip_pin_swap -skip_gate_cloning
+}
+repair_timing -hold -hold_margin $eco_hold_margin_ps
+
+# Place only the new and resized cells
+set locked {}
+foreach inst [$block getInsts] {
+  set name [$inst getName]
+  if {[dict exists $masters_before $name] && [dict get $masters_before $name] eq [[$inst getMaster] getName]
+      && [$inst getPlacementStatus] eq "PLACED"} {
+    $inst setPlacementStatus LOCKED
+    lappend locked $inst
+  }
+}
+if {$level eq "dpdc_top"} {
+  adopt_fenced_cells eco
+}
+detailed_placement
+foreach inst $locked {
+  $inst setPlacementStatus PLACED
+}
+check_placement -verbose
+
+# Remove the wires of every net whose pins changed or moved
+set signatures_after [net_signatures $block]
+set rerouted {}
+dict for {name pins} $signatures_after {
+  if {![dict exists $signatures_before $name] || [dict get $signatures_before $name] ne $pins} {
+    set net [$block findNet $name]
+    set wire [$net getWire]
+    if {$wire ne "NULL"} {
+      odb::dbWire_destroy $wire
+    }
+    lappend rerouted $name
+  }
+}
+set added 0
+set resized 0
+set kept 0
+foreach inst [$block getInsts] {
+  set name [$inst getName]
+  if {![dict exists $masters_before $name]} {
+    incr added
+  } else {
+    incr kept
+    if {[dict get $masters_before $name] ne [[$inst getMaster] getName]} {
+      incr resized
+    }
+  }
+}
+set removed [expr {[dict size $masters_before] - $kept}]
+global_connect
+global_route -end_incremental
+
+# Slack as the repair leaves it
+set after [dict create]
+foreach corner_name {SS FF} {
+  dict set after setup_$corner_name [worst_slack max $corner_name]
+  dict set after hold_$corner_name [worst_slack min $corner_name]
+}
+dict set after limits [limit_misses]
+puts "eco: $mode after: [dict get $after]"
+
+puts $report [format "cells added %d, resized %d, removed %d; nets to reroute %d" \
+  $added $resized $removed [llength $rerouted]]
+foreach key {setup_SS setup_FF hold_SS hold_FF} {
+  puts $report [format "%-9s worst slack before %8s ps, after %8s ps" $key [dict get $before $key] \
+    [dict get $after $key]]
+}
+puts $report [format "slew and capacitance misses before %s, after %s" \
+  [join [dict get $before limits] " / "] [join [dict get $after limits] " / "]]
+puts $report "The slack after is the repair's own: extracted wires for untouched nets, its estimates for the rest."
+foreach name [lrange [lsort $rerouted] 0 199] {
+  puts $report "reroute $name"
+}
+close $report
+puts [format "eco: %s mode, %d cells added, %d resized, %d nets to reroute" $mode $added $resized \
+  [llength $rerouted]]
+
+write_db $::env(OUT_DB)

@@ -1,0 +1,75 @@
+# Post-route ECO: routing of the nets that the repair sessions left without wires
+
+# Usage: LEVEL=dpdc_chan BUILD=... IN_DB=... OUT_DB=... REPORT=... openroad eco_route.tcl
+# The detailed router keeps every net that still has its wires: with routed nets in the database it
+# starts in incremental mode, whose first three passes route only the nets without wires, and its
+# later passes mend any violation that is left. The fill goes back in afterwards.
+
+source flow/common/load_platform.tcl
+set level $::env(LEVEL)
+source flow/$level/settings.tcl
+read_db $::env(IN_DB)
+set block [ord::get_db_block]
+
+# Count the signal nets with two pins or more and no wires
+proc unrouted_nets {block} {
+  set names {}
+  foreach net [$block getNets] {
+    if {[$net isSpecial] || [$net getSigType] in {POWER GROUND}} {
+      continue
+    }
+    if {[llength [$net getITerms]] + [llength [$net getBTerms]] >= 2 && [$net getWire] eq "NULL"} {
+      lappend names [$net getName]
+    }
+  }
+  return $names
+}
+
+set report [open $::env(REPORT) w]
+set to_route [unrouted_nets $block]
+puts "eco_route: [llength $to_route] nets without wires"
+puts $report "ECO routing of $level on [file tail $::env(IN_DB)]"
+puts $report "nets without wires before routing: [llength $to_route]"
+if {[llength $to_route]} {
+  # Drop the guides of every net that keeps its wires
+  # The track assigner lays out every net that has guides, and its segments of a routed net then short
+  # against that net's own wires (200,000 violations on the partition), which the incremental passes,
+  # skipping routed nets, never clear.
+  foreach net [$block getNets] {
+    if {[$net getWire] ne "NULL"} {
+      $net clearGuides
+    }
+  }
+  set_routing_layers -signal $min_routing_layer-$max_routing_layer \
+    -clock $min_clock_routing_layer-$max_routing_layer
+  set start [clock seconds]
+  detailed_route -output_drc $::env(BUILD)/reports/eco_route_drc.rpt -verbose 1
+  set violations [detailed_route_num_drvs]
+  set minutes [expr {([clock seconds] - $start) / 60.0}]
+  puts $report [format "detailed route: %d violations left, %.1f minutes" $violations $minutes]
+  puts "eco_route: $violations violations left by the router"
+  set left [unrouted_nets $block]
+  puts $report "nets without wires after routing: [llength $left]"
+  if {[llength $left]} {
+    error "eco_route: [llength $left] nets are still without wires, first [lindex $left 0]"
+  }
+} else {
+  puts $report "detailed route: not run, since every net kept its wires"
+}
+
+# Fill every row gap again
+set fill_cells {}
+foreach lib [[ord::get_db] getLibs] {
+  foreach master [$lib getMasters] {
+    if {[$master getType] eq "CORE_SPACER"} {
+      lappend fill_cells [$master getName]
+    }
+  }
+}
+filler_placement $fill_cells
+check_placement -verbose
+global_connect
+check_antennas -report_file $::env(BUILD)/reports/eco_antennas.rpt
+close $report
+
+write_db $::env(OUT_DB)
