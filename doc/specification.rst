@@ -23,16 +23,16 @@ SRAM macros, and the AHB-Lite port. The block is built in ASAP7.
    * - Level
      - Module
      - Instances
-     - Planned cells
+     - Cells at synthesis
    * - Top
      - ``dpdc_top``
      - one
-     - 15,000 of its own
+     - 37,421 of its own (planned 15,000)
    * - Partition
      - ``dpdc_chan``
      - ``u_chan0`` band A, ``u_chan1`` band B, ``u_chan2`` IM3 low (2fA - fB),
        ``u_chan3`` IM3 high (2fB - fA)
-     - 24,000 each
+     - 25,956 each (planned 24,000)
 
 The four channels differ only in the frequency that firmware programs and in
 where the capture writer stores their output. The partition parameter
@@ -716,28 +716,301 @@ port falls.
 The longest chain is 22.5 ns, so 64 ns leaves a factor of 2.8 for slow-corner
 synchronizer resolution and for the ports' own edge rates.
 
+Size
+----
+
+Both levels are synthesized flat by ORFS, so the netlist that placement reads
+has no unit boundaries. The cells of each unit therefore come from a second
+synthesis of the same RTL, with the same cell libraries, Vt list (LVT, RVT,
+SLVT) and don't-use list, that keeps every module. You make it with
+``make synth-units``, and its report is ``runs/reports/synth-units.txt``. The
+tables give the cells and the standard-cell area of each unit in that
+synthesis, and the flops of the flat netlist whose names begin with the unit's
+instance name. Identical instances are given once, with the count for each.
+
+.. list-table:: Cells per unit of the top
+   :header-rows: 1
+
+   * - Unit
+     - Module
+     - Cells
+     - Flops
+     - Area (um2)
+     - Content
+   * - ``u_capture_writer``
+     - ``capture_writer``
+     - 7,031
+     - 1,452
+     - 897.6
+     - stamp table (512 flops), four 3-word pair queues (384), the held
+       channel words and the registered buffer word
+   * - ``u_scheduler``
+     - ``scheduler``
+     - 4,069
+     - 552
+     - 515.5
+     - weights and ages (256 flops), 16 adders and 15 comparators of the
+       pick, age counters, the start compare
+   * - ``u_ahb_slave``
+     - ``ahb_slave``
+     - 4,044
+     - 732
+     - 495.7
+     - live set and applied copy (2 x 288 flops), AHB and bridge registers,
+       six synchronizers, the register read mux
+   * - ``u_ref_delay``
+     - ``ref_delay``
+     - 3,775
+     - 1,503
+     - 580.1
+     - the 20 fixed-delay stages of 64 bits (1,280 flops), bypass, read and
+       output registers
+   * - ``u_readout``
+     - ``readout``
+     - 3,068
+     - 133
+     - 293.3
+     - read muxes over the stamp table, weights, ages, status, buffer pairs
+       and delay line
+   * - ``u_orx_ingress``
+     - ``orx_ingress``
+     - 1,705
+     - 393
+     - 228.3
+     - ORx port and repeater registers (128 flops), the ``cfg_fcw`` and
+       ``cfg_phase`` shadows of the four channels (256 flops)
+   * - ``u_pair0`` to ``u_pair7``
+     - ``macro_pair`` (128 bits)
+     - 1,307 each
+     - 185 each
+     - 148.8 each
+     - write word, addresses, the 2:1 read mux and the lane select of a
+       buffer pair
+   * - ``u_pp_pair``
+     - ``macro_pair`` (64 bits)
+     - 719
+     - 120
+     - 85.8
+     - the same for the ping-pong pair
+   * - ``u_buf0`` to ``u_buf15``
+     - ``sram_256x128``
+     - 278 each
+     - 10 (even), 138 (odd)
+     - 48.6 each
+     - falling-edge input flops of the macro and their inverters
+   * - ``u_pp0``, ``u_pp1``
+     - ``sram_256x64``
+     - 150 each
+     - 10, 74
+     - 26.2 each
+     - the same for a ping-pong macro
+   * - ``u_dly0``, ``u_dly1``
+     - ``rf_128x64``
+     - 163 each
+     - 2, 80
+     - 28.3 each
+     - the same for a delay-line register file
+   * - ``u_timestamp``
+     - ``timestamp``
+     - 970
+     - 96
+     - 115.1
+     - count, frame base and stamp with their three 32-bit adders
+   * - ``u_config_dfe``
+     - ``config_dfe``
+     - 484
+     - 87
+     - 63.2
+     - ``clk_dfe`` shadows, the ``START_WAIT`` terms and the transfer
+       handshakes
+   * - ``u_dfe_ingress``
+     - ``dfe_ingress``
+     - 130
+     - 65
+     - 23.7
+     - DFE port register
+   * - ``u_reset_orx``, ``u_reset_dfe``, ``u_reset_hclk``
+     - ``reset_sync``
+     - 6 each
+     - 2 each
+     - 1.0 each
+     - reset synchronizers
+   * - ``u_sync_orx_reset``, ``u_sync_hclk_reset``
+     - ``sync_bit``
+     - 4 each
+     - 2 each
+     - 0.7 each
+     - reset levels seen in ``clk_dfe``
+   * - ``dpdc_top`` itself
+     -
+     - 18
+     - 5
+     - 2.4
+     - reset pipeline registers
+   * - Total, hierarchy kept
+     -
+     - 41,569
+     - 7,978
+     - 5,382.3
+     -
+   * - Flat netlist ``build/dpdc_top/1_synth.v``
+     -
+     - 37,421
+     - 7,978
+     - 4,770.9
+     - 4,148 cells (10%) fewer than the hierarchical synthesis, see below
+
+.. list-table:: Cells per unit of the partition
+   :header-rows: 1
+
+   * - Unit
+     - Module
+     - Cells
+     - Flops
+     - Area (um2)
+     - Content
+   * - ``u_rotator0``, ``u_rotator1``
+     - ``dpdc_chan_rotator``
+     - 9,048, 8,587
+     - 959 each
+     - 1,179.9, 1,135.9
+     - quadrant step, 12 micro-rotations and the scale multiplication of a
+       lane
+   * - ``u_hb2_i``, ``u_hb2_q``
+     - ``dpdc_chan_hb2``
+     - 3,080, 2,965
+     - 445 each
+     - 469.8, 457.4
+     - 19-tap half-band
+   * - ``u_fifo``
+     - ``dpdc_chan_fifo``
+     - 2,971
+     - 587
+     - 389.6
+     - 16 x 32 memory in flops (512), head register, Gray pointers and their
+       synchronizers
+   * - ``u_hb1_i``, ``u_hb1_q``
+     - ``dpdc_chan_hb1``
+     - 1,730, 1,613
+     - 248 each
+     - 259.4, 246.0
+     - 11-tap half-band
+   * - ``u_nco``
+     - ``dpdc_chan_nco``
+     - 812
+     - 63
+     - 101.7
+     - phase accumulator and the phase of lane 1
+   * - ``u_gate``, ``u_orx_reset_sync``
+     - ``dpdc_chan_gate``, ``sync_bit``
+     - 16, 4
+     - 6, 2
+     - 2.9, 0.7
+     - clock gate with its enable and reset synchronizers
+   * - ``dpdc_chan`` itself
+     -
+     - 315
+     - 152
+     - 54.1
+     - input registers (ORx word, ``cfg_fcw``, ``cfg_phase``) and the word
+       parity pipeline
+   * - Total, hierarchy kept
+     -
+     - 31,141
+     - 4,114
+     - 4,297.4
+     -
+   * - Flat netlist ``build/dpdc_chan/1_synth.v``
+     -
+     - 25,956
+     - 4,114
+     - 3,599.5
+     - 5,185 cells (17%) fewer than the hierarchical synthesis, see below
+
+The flat netlist of the top has 4,148 cells fewer than the hierarchical
+synthesis, for two reasons. Flat synthesis merges flops that hold the same
+value in different units. The two macros of a pair take the same write word, so
+in the flat netlist they share one set of falling-edge write-data flops (128 in
+a buffer pair and 64 in the ping-pong pair), and the two delay-line register
+files share 78 of their 80. The flat netlist therefore has 7,978 flops against
+9,144, and 1,166 inverters fewer with them. Flat synthesis also optimizes
+across unit boundaries. Every flop of the kit that synthesis may use has an
+inverting output only, because ``DFFHQx4`` and ``DFFLQx4``, the two with a true
+output, have no scan twin and are on the don't-use list. A flop therefore needs
+an inverter unless the logic that it feeds takes the inverted value, and only
+the flat synthesis can arrange that across a boundary. This accounts for most
+of the other 1,797 inverters of the hierarchical synthesis. In the partition
+the difference is 5,185 cells, of which only 16 are flops. The rotator and
+filter sums are built of a compressor module that is instantiated once for each
+reduction level (38 instances), and the hierarchical synthesis maps each level
+on its own. How much of the difference this accounts for was not measured.
+
+The top's own logic is therefore 37,421 cells at synthesis, or 33,442 without
+buffers and tie cells, which is the count of sign-off's size check (run
+top-route5) and about what placement starts from once it has removed the
+synthesis buffers. This replaces the planned 15,000. Its cell area of
+4,771 um2 is 1.7 times the 2,800 um2 first assumed for the floorplan, and the
+count grows more than the area because one cell in five is an inverter. The
+cause is the number of flops. The top holds 7,978 (2,327 um2, about half of its
+cell area): 2,950 at the macro ports (the falling-edge input flops of the 20
+macros and the registers of the nine pairs), 1,503 in the reference delay line,
+1,452 in the capture writer, 732 in the AHB slave and 552 in the scheduler. Each
+is a flop with an inverting output and, unless the logic behind it takes the
+inverted value, an inverter. The ``clk_dfe`` units hold 86% of the cells of the
+hierarchical synthesis. A partition has 25,956 cells at synthesis (24,652
+without buffers and tie cells, run chan-signoff2) against the planned 24,000,
+so the block has about 132,000 cells without buffers and tie cells rather than
+the planned 111,000.
+
+Every unit's count follows from what its RTL holds, as the last column lists
+it, and no unit holds logic that its function does not need. The only
+differences that function does not explain lie between identical instances of
+the partition. The two rotator lanes, and the I and Q filters, are the same
+module with the same parameters, and yet differ by 4 to 7% (9,048 against
+8,587 cells for the rotators). This is the spread of the mapping, not of the
+RTL.
+
 Floorplan
 ---------
 
 Data flows from west to east. The four partitions stand in one column along the
-west edge, separated by 12 um channels, so that each is close to the ORx pins.
-The ORx ingress and the ``clk_orx`` trunk run in a 15 um strip between the west
-edge and that column. Each partition has its ORx inputs and clocks on its west
-edge and its observation, control and configuration pins on its east edge, and
-its datapath runs west to east in pipeline order.
+west edge, separated by 11.97 um channels, so that each is close to the ORx
+pins. From south to north they are ``u_chan2`` and ``u_chan3``, the IM3
+channels, beside the ping-pong buffers, then ``u_chan0`` and ``u_chan1``, so
+that band B lies above band A as in the buffer word. The column is centred on
+the west edge, where ``clk_orx`` enters. The ORx ingress and the ``clk_orx``
+trunk run in a 15 um strip between the west edge and that column. Each partition
+has its ORx data input and ``clk_orx`` on its west edge, and ``clk_dfe``, its
+resets and its observation, control, configuration and test pins on its east
+edge (``flow/dpdc_chan/pins.tsv``). Its datapath runs west to east in pipeline
+order.
 
-The 16 chain buffers stand east of the capture writer in two rows of four
-mirrored pairs (MY and R0). The kit macros have their pins on the west edge, so
-the MY macro of each pair faces the R0 macro across a shared channel. That
-channel holds both macros' falling-edge input flops (138 per macro) and the
-2:1 read mux, and the readout engine adds an 8:1 mux. The ping-pong buffers
-sit beside the IM3 partitions at the south end of the writer column. The
-delay-line macros, the DFE ingress and the scheduler sit along the north edge,
-the AHB slave and register file along the south edge. Macros are placed in R0
-or MY only, with a keep-out halo that leaves room for hold cells on their pins.
+The 16 chain buffers stand at the east edge in two rows of four mirrored pairs
+(MY and R0). The kit macros have their pins on the west edge, so the MY macro
+of each pair faces the R0 macro across a shared 12.99 um channel. That channel
+holds the pair's registers, the falling-edge input flops of both macros (148 a
+pair in the flat netlist, since the two macros share their 128 write-data
+flops) and the 2:1 read mux, and the readout engine adds an 8:1 mux. The
+ping-pong buffers stand beside the IM3 partitions with their pins facing west,
+across a 21.6 um channel from the partition column. The two delay-line register
+files form a mirrored pair at the north edge of the core, centred over the
+writer column. The AHB slave and its register file are fenced into a strip
+along the south edge under the buffer rows. The DFE ingress, the delay-line
+registers and the scheduler are not fenced, because a fence holds only the
+flops, which alone keep their unit's name after flat synthesis, and their logic
+then packed at the fence's edge (run top-place2). Macros are placed in R0 or MY
+only, with a 1.08 um keep-out halo that leaves room for hold cells on their
+pins.
 
-All sizes below are first estimates. They will be replaced by the figures of
-the first synthesis, and the outline is fixed at RTL freeze.
+The top's ports stay in the middle half of their edge: the ORx port on the
+west, the DFE and RF switch ports on the north, the AHB port on the south, and
+``test_mode`` and scan on the east (``flow/dpdc_top/pins.tsv``).
+
+The outlines were derived from the synthesized netlists and the starting
+utilizations, and have been frozen since RTL freeze. The floorplan scripts
+(``flow/dpdc_chan/floorplan.tcl`` and ``flow/dpdc_top/floorplan.tcl``) keep the
+row counts fixed and report the utilization that the netlist gives, and the
+figures below come from their reports (runs chan-place and top-place).
 
 .. list-table:: Floorplan sizes
    :header-rows: 1
@@ -746,32 +1019,56 @@ the first synthesis, and the outline is fixed at RTL freeze.
      - Size
      - Derivation
    * - Partition
-     - 118 x 50 um
-     - about 3,400 um2 of cells at 58% is 5,900 um2. The height is capped at
-       50 um and the partition grows in width.
+     - die 138.672 x 49.950 um, core 137.592 x 48.870 um (181 rows of 2,548
+       sites), 58.0% utilization
+     - The synthesized cells take 3,599.5 um2 and the scan swap adds
+       299.9 um2. At 58% that needs 6,723 um2 of core. The die may be at most
+       50 um tall, which with a 0.54 um margin gives 181 rows of 0.27 um. The
+       width follows as 2,548 sites of 0.054 um.
    * - Partition column
-     - 236 um tall
-     - 4 x 50 + 3 x 12 um, which leaves 19 um of the core height
+     - 235.710 um tall
+     - 4 x 49.950 + 3 x 11.970 um (a 12 um channel, with the partition pitch
+       rounded down to the 0.048 um track grid), centred in the 271.080 um core
    * - Top macros
-     - 24,400 um2
+     - 24,438 um2
      - 16 x 16.72 x 84.0 + 2 x 16.72 x 42.0 + 2 x 8.36 x 33.6 um2
-   * - Top core
-     - 383 x 255 um (3:2)
-     - (24,400 + 4 x 5,900 + 2,800 um2 of own cells) / 0.52 = 97,700 um2
+   * - Top
+     - die 413.100 x 275.400 um (3:2, 113,768 um2), core 408.780 x
+       271.080 um (1,004 rows of 7,570 sites), 51.9% utilization
+     - 4,770.9 um2 of synthesized cells, 581.2 um2 of scan swap growth, the
+       macros and 4 x 6,926.7 um2 of partitions make 57,496.8 um2, which needs
+       110,571 um2 of core at 52%. With a 2.16 um margin and a 3:2 die, 1,004
+       rows is the least even row count that holds it. An even count keeps
+       the core a whole number of sites wide, since each row of height brings
+       7.5 sites of width.
    * - West strip
      - 15 um
      - ORx port and repeater registers (64 bits each) and the ``clk_orx`` trunk
-   * - Buffer field
-     - about 180 x 168 um
-     - four pairs of 2 x 16.72 um with a 10 um channel and 2 um gaps, two rows
-       of 84 um
    * - Writer column
-     - about 55 um wide
-     - 383 - 15 - 118 - 12 - 180 um, less the halo at the east edge
+     - 69.264 um wide
+     - from the partition column (east edge at 155.808 um) to the buffer field
+       (225.072 um), with the ping-pong buffers at its west side
+   * - Buffer field
+     - 185.824 x 214.896 um
+     - four pairs at a 46.464 um pitch, each 2 x 16.72 um with a 12.99 um
+       channel, at the east edge of the core. Two rows of 84 um stand
+       46.896 um apart.
+   * - South strip
+     - 17.28 um
+     - the AHB slave's fence under the south row of buffers, less eight rows
+       at the die edge for the port buffers
+   * - North strip
+     - 38.88 um
+     - the delay-line register files (33.6 um tall) at the north edge of the
+       core, above the north row of buffers
 
-Partitions route M1 to M5 and have their supply pins on M5. The top routes
-signals up to M7, and over the partitions on M6 and M7. M8 and M9 carry the
-top's power mesh.
+Partitions route signals on M2 to M5, with M1 for the rails only, and have
+their supply pins on M5 straps at a 5.4 um pitch
+(``flow/dpdc_chan/settings.tcl`` and ``pdn.tcl``). The top routes signals on M2
+to M7, and over the partitions on M6 and M7. Its grid has straps on M5 to M7,
+denser over the two register files, and M8 and M9 carry its power mesh, whose
+M9 straps are the block's supply pins (``flow/dpdc_top/settings.tcl`` and
+``pdn.tcl``).
 
 Clocking plan
 -------------
@@ -784,13 +1081,47 @@ pin, partitions included, must be at most 595 ps at the slow corner, because
 the converter interface and the DFE balance their trees to that latency. The
 skew within each domain must be within 100 ps across the hierarchy.
 
-The partition's ``clk_orx`` tree, from its clock pin through the clock gate to
-its flops, is planned at about 250 ps. The top tree therefore reaches the
-partition clock pins about 250 ps earlier than its own flops, so that both
-land near a common mean of about 400 ps. The latest arrival is then about
-450 ps, which leaves 145 ps of the 595 ps cap for derating and corner spread.
-The ``clk_dfe`` tree is balanced to the same mean, with the 20 macro clock pins
-balanced against the ``clk_dfe`` flops.
+Inside the partition the ``clk_orx`` tree starts at the clock gate, which is
+moved to the middle of the flops that it drives before the tree is built. The
+``clk_dfe`` tree is then delayed by buffers at its clock pin to within one
+buffer of the mean of the ``clk_orx`` tree, because in shift mode one test
+clock enters both ports (``flow/dpdc_chan/cts.tcl``). The routed partition's
+insertion at SS is 214 to 233 ps on ``clk_orx`` and 226 to 228 ps on
+``clk_dfe`` (run chan-signoff2).
+
+The top gives each partition clock a branch of its own, and takes the 20 macro
+clock pins off the clock nets before it builds the register trees. It then
+balances the partition pins to lead the top's own registers by the partition's
+insertion, 225 ps on ``clk_orx`` and 227 ps on ``clk_dfe``
+(``flow/dpdc_top/settings.tcl``), with the ``clk_orx`` pins at about 150 ps, so
+that both land near a common mean of about 400 ps (sign-off's mean arrival at
+SS is 396 ps for both, run top-route5). Each macro clock pin then gets a buffer
+of its own beside the nearest leaf buffer of its clock's register tree, on that
+buffer's input net, so that the macro is clocked with the leaf's flops.
+``hclk`` is delayed at its root to about the arrival of the ``clk_dfe``
+registers, because in shift mode every path between ``hclk`` and the other
+domains becomes a hold path across the difference of their trees
+(``flow/dpdc_top/cts.tcl``). The clock tree stage fails if any clock arrives
+later than 595 ps at SS.
+
+.. list-table:: Insertion delay at SS, partitions included (run top-route5)
+   :header-rows: 1
+
+   * - Clock
+     - Insertion
+     - Skew
+   * - ``clk_orx``
+     - 376.1 to 428.5 ps
+     - 52.4 ps
+   * - ``clk_dfe``
+     - 369.9 to 442.6 ps
+     - 72.6 ps
+   * - ``hclk``
+     - 407.9 to 419.3 ps
+     - 11.4 ps
+
+The latest arrival, 442.6 ps on ``clk_dfe``, leaves 152 ps of the 595 ps limit
+for derating and corner spread.
 
 Every macro input is launched by a falling-edge flop next to the macro, which
 gives hold half a period of margin at the fast corner and still leaves about
