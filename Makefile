@@ -355,6 +355,7 @@ signoff:
 -include mk/checks.mk
 -include mk/handoff.mk
 -include mk/units.mk
+-include mk/pictures.mk
 
 .PHONY: own-checks
 own-checks: checks check-selftest cell-shares-dpdc_chan cell-shares-dpdc_top check-handoff-dpdc_chan \
