@@ -85,7 +85,8 @@
       "+test=settle +seed=7",
       "+test=firmware +seed=8",
       "+test=scheduler +seed=10",
-      "+test=power_up +seed=9 +verilator+rand+reset+2 +verilator+seed+9"
+      "+test=power_up +seed=9 +verilator+rand+reset+2 +verilator+seed+9",
+      "+test=conflicts +seed=11"
     ]
   },
   "spec": "doc/specification.rst",

@@ -576,72 +576,103 @@ applied set only by an apply.
 Requests that meet
 ------------------
 
+The table gives the outcome wherever two requests can reach one register,
+buffer, port or handshake in the same cycle or during the same operation.
+Cycles are ``clk_dfe`` cycles of the capture as the specification numbers them
+(*S* switch, *F* start, *P* pair 255). ``clk_dfe`` decodes every bridged access
+in one cycle, its decode cycle. A bridged read returns the register values of
+that cycle, and a bridged write to a ``clk_dfe`` register acts at the edge that
+ends the cycle after it.
+
 .. list-table::
    :header-rows: 1
 
    * - Requests
      - Outcome
    * - AHB read of a chain or ping-pong buffer, and a capture into that buffer
-       (from the cycle after the start to the cycle of its last write)
-     - The read gets ERROR. Reads of the other buffers are served. A read
-       decoded before that window returns the contents before the capture.
-   * - AHB read of the delay line, and a capture that is pairing (from the
-       cycle after the start to pair 255)
-     - The read waits until pair 255 is taken, up to about 270 ``clk_dfe``
-       cycles, and the bus waits with it. It is then served.
+     - A read decoded from *F* + 1 to *P* + 3 (the last write) gets ERROR. A
+       read decoded up to *F* returns the contents before the capture, and one
+       decoded from *P* + 4 on the new capture. Reads of the other buffers are
+       served throughout.
+   * - AHB read of a buffer, and a capture into it that a ``clk_orx`` reset
+       aborts
+     - The ERROR window ends with the abort. The buffer then holds undefined
+       data and its ``FULL`` bit stays 0.
+   * - AHB read of the delay line, and a capture that is pairing (*F* + 1 to
+       *P*)
+     - The read waits until the cycle after pair 255, or after an abort, up to
+       about 270 ``clk_dfe`` cycles, and the bus waits with it. It is then
+       served.
    * - AHB read of a delay-line entry, and the write of that entry in the same
        cycle
      - The read waits one cycle and returns the new contents.
-   * - ``FULL_CLEAR`` of a bit, and the capture end that sets it, in the same
-       ``clk_dfe`` cycle
-     - The set wins and the bit reads 1.
+   * - Delay-line read and write of one entry by the capture (``LOOP_DELAY`` =
+       0)
+     - Never happens. A bypass register gives the reference.
+   * - ``FULL_CLEAR`` of a bit, and the capture end that sets it at the same
+       edge (the edge that begins *P* + 4)
+     - The set wins and the bit reads 1. A ``FULL_CLEAR`` decoded up to *P* + 2
+       therefore leaves the new bit set, and one decoded from *P* + 3 on clears
+       it.
    * - ``FULL_CLEAR`` of a bit that is 0
-     - No effect.
-   * - Time-stamp table update (capture end), and an AHB read of that entry in
-       the same cycle
-     - The read returns the old value. ``FULL``, ``PP_INFO`` and ``PP_STAMP``
-       behave the same.
+     - No effect. Bits written 0 keep their value.
+   * - Read of ``TABLE<n>``, ``FULL``, ``PP_INFO`` or ``PP_STAMP``, and the
+       capture end that writes them
+     - A read decoded up to *P* + 3 returns the old value, and one decoded from
+       *P* + 4 on the new value.
+   * - ``FULL_CLEAR`` of ``FULL[16]``, and the start of a capture
+     - The capture takes ``pp0`` if ``FULL[16]`` is 0 in cycle *F*, else
+       ``pp1``. A clear that acts at the edge that ends *F* comes too late, and
+       the capture takes ``pp1``, which is empty.
+   * - Two eligible chains with the same weight plus age
+     - The lower chain index is picked.
+   * - ``WEIGHT`` write, and the first cycle of a decision (*S* - 4)
+     - The decision uses the weights and ages of its first cycle. A write that
+       acts at the edge that ends it comes too late.
+   * - ``RUN`` cleared during a decision or capture, including its first cycle
+     - Both complete. No new decision starts.
+   * - ``clk_orx`` reset, and a decision before its switch
+     - The decision is dropped without a switch, and the ages keep their
+       values.
+   * - ``clk_orx`` reset, and pair 255
+     - ``clk_dfe`` sees a fall of ``rst_orx_n`` from the second ``clk_dfe``
+       edge after the next ``clk_orx`` edge. A reset seen from *S* to *P* - 1
+       aborts the capture. From *P* on the capture completes with valid data,
+       its ``FULL`` bits and its stamp, and no abort is flagged. A reset seen in
+       cycle *P* lowers ``rfsw_en`` one cycle early, in *P* + 1.
    * - Apply, and a decision or capture in progress
-     - ``clk_dfe`` accepts the transfer only when idle. The decision runs its
-       capture with the old set and the transfer is accepted after the drain.
+     - ``clk_dfe`` accepts the transfer only when the scheduler is idle. The
+       decision runs its capture with the old set and the transfer is accepted
+       after the drain.
    * - Apply, and a new decision that could begin in the same cycle
-     - The transfer is accepted and the decision waits for it.
+     - The transfer is accepted and the decision waits until it completes.
    * - Apply while ``APPLY_PENDING`` is 1, including a queued resend
      - Ignored. The applied copy does not change.
-   * - Apply, and the end of a reset in the same cycle
+   * - Apply, and the end of a reset in the same ``hclk`` cycle
      - One transfer is queued and carries the new applied copy.
    * - Write of a live register during a transfer
      - Changes the live register only. The transfer carries the held copy.
-   * - ``WEIGHT`` write, and the first cycle of a decision
-     - The decision uses the old weight.
-   * - ``RUN`` cleared during a decision or capture
-     - Both complete. No new decision starts.
    * - Frame sync during settling
      - No effect on the start. The stamp counts from the last sync at or
        before cycle *F* - 3.
    * - Frame sync during a capture
      - No effect on the capture. Later stamps count from it.
    * - W1C write to ``DFE_STATUS`` or ``IRQ_STATUS``, and an event that sets
-       the same bit in the same cycle
-     - The set wins.
+       the same bit at the same edge
+     - The set wins. An ``IRQ_STATUS`` write acts at the second ``hclk`` edge
+       after its address phase.
    * - Capture-done or abort event while ``hclk`` is in reset
      - The event is lost. ``FULL`` and ``DFE_STATUS`` still show the result.
    * - Capture-done or abort event that reaches ``hclk`` while it sees the
        ``clk_dfe`` reset
      - The event is lost, and the reset clears ``FULL`` and ``DFE_STATUS`` as
-       well.
-   * - ``clk_orx`` reset, and pair 255
-     - A reset that ``clk_dfe`` sees before the cycle of pair 255 aborts the
-       capture. From that cycle on the capture completes.
-   * - Delay-line read and write of one entry by the capture
-       (``LOOP_DELAY`` = 0)
-     - Never happens. A bypass register gives the reference.
+       well. An event toggle that the reset returns to 0 raises no interrupt.
 
 AHB access during and after each reset
 --------------------------------------
 
-Edges are ``hclk`` rising edges, counted from the first edge after the reset
-port rises.
+Edges are ``hclk`` rising edges. Where a row counts them after ``hresetn``
+rises, edge 1 is the first edge after the port rises.
 
 .. list-table::
    :header-rows: 1
@@ -649,6 +680,15 @@ port rises.
    * - Condition
      - ``hclk`` registers
      - Bridged addresses
+   * - ``hresetn`` falls during a transfer
+     - The transfer ends at the next edge with ``ahb_hreadyout`` 1, OKAY and
+       ``ahb_hrdata`` 0. The reset sets every ``hclk`` register.
+     - The transfer ends in the same way. A bridged write is still carried out
+       in ``clk_dfe`` if ``hresetn`` falls after its request has risen, and is
+       lost otherwise. The request rises at the second edge after the edge
+       that samples the address phase, or later while the acknowledge of the
+       previous bridged access is still high. The next bridged access waits
+       until the old acknowledge has fallen.
    * - ``hresetn`` low, and transfers sampled at edges 1 and 2 after it rises
      - Ignored. ``ahb_hreadyout`` 1, OKAY, ``ahb_hrdata`` 0, writes have no
        effect.
@@ -660,7 +700,9 @@ port rises.
    * - ``rst_dfe_n`` low, until ``hclk`` sees it
      - Served.
      - A bridged access waits, and gets ERROR once ``hclk`` sees the reset.
-       One whose response reached ``hclk`` first completes normally.
+       One whose response reached ``hclk`` first completes normally, and one
+       whose response arrives in the same cycle gets ERROR. No bridged write
+       takes effect after the reset.
    * - ``STATUS[2]`` is 1 (during ``rst_dfe_n`` and until at most 19 ns, or 5
        ``hclk`` cycles, after it rises)
      - Served.
@@ -670,7 +712,8 @@ port rises.
      - Served. No capture starts until ``DFE_STATUS[7]`` is 1.
    * - ``rst_orx_n`` low and the cycles after it
      - Served. ``STATUS[1]`` shows the reset.
-     - Served. No capture starts until the resend completes.
+     - Served, and an access in flight completes normally. No capture starts
+       until the resend completes.
 
 The ``hclk`` reset synchronizer releases the slave at the second edge after
 ``hresetn`` rises, or at the third when ``hresetn`` rises too close to the
