@@ -43,7 +43,12 @@ if {[llength $to_route]} {
   set_routing_layers -signal $min_routing_layer-$max_routing_layer \
     -clock $min_clock_routing_layer-$max_routing_layer
   set start [clock seconds]
-  detailed_route -output_drc $::env(BUILD)/reports/eco_route_drc.rpt -verbose 1
+  # Stop after the incremental passes and one pass of repair
+  # Read back from a routed database, the router marks some 45 places on the partition that its own
+  # full run had left clean, and its later passes never clear them (11 passes in a trial), so they
+  # would run to the last pass. Sign-off's routing and DRC checks judge the result.
+  detailed_route -output_drc $::env(BUILD)/reports/eco_route_drc.rpt -verbose 1 \
+    -droute_end_iter 3
   set violations [detailed_route_num_drvs]
   set minutes [expr {([clock seconds] - $start) / 60.0}]
   puts $report [format "detailed route: %d violations left, %.1f minutes" $violations $minutes]
