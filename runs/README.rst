@@ -729,3 +729,87 @@ SDC assumes. The paths in the other direction, such as the FIFO overflow flag of
 (+1.4 ps here, -0.4 ps in top-route3), pull the other way, so moving a clock at the top trades one
 miss for another. The fix is a wider shift-mode hold margin inside the partition, which means
 rebuilding both levels, and it is left open.
+
+shift-crossings: the partition's crossings repaired for the top's clock spread
+------------------------------------------------------------------------------
+
+The two endpoints that failed flat timing in top-route5 lie on a path from ``dfe_reset_n``, a
+``clk_dfe`` register, to the first stage of the clock gate's reset synchronizer, a ``clk_orx``
+register. In shift mode one test clock drives both clock ports, so every path between the
+partition's two trees is a hold path. The partition's own run counts both ports from the same edge,
+and its timing views carry only the boundary arcs, so neither the partition's sign-off nor the top's
+can see these paths. Read flat at FF, the path had +22.3 ps in the partition alone and -0.8 ps at
+the top, where ``clk_orx`` reached the partition's pin 31.1 ps after ``clk_dfe`` (119.2 against
+88.1 ps) instead of the 10.8 ps that the port loads give alone. The three delay buffers that the
+top's shift-hold stage puts on ``clk_orx`` at the port make most of that spread.
+
+The partition's shift-hold stage now finds every register that captures from the other tree (6
+``clk_orx`` registers from ``clk_dfe``, 40 ``clk_dfe`` registers from ``clk_orx``) and raises the
+hold uncertainty at their clock pins from 8 to 38 ps, a 30 ps budget for the spread that the top may
+deliver either way (commit 5c4adda). The stage then added 359 hold buffers instead of 254, and the
+partition's shift-mode hold is repaired to the flow's 10 ps margin on top of that budget. The ten
+worst flat endpoints of each mode and corner before the change are in
+``runs/reports/flat-timing-top-route5.txt``; the figures after it come from the rebuild of both
+levels in run release-1.0.
+
+eco-trial3: the ECO stage on the partition's routed database
+------------------------------------------------------------
+
+``make eco-LEVEL`` repairs the routed database of a level in a session for each mode and routes
+only what it changed. Each session reads parasitics that a session of their own extracted from the
+routed wires, repairs slew and capacitance, setup (func only) and hold against the level's ECO
+margins (0 and 4 ps), places only the new and resized cells with every other cell locked, and
+removes the wires of every net whose pins changed or moved. Incremental global routing gives those
+nets new guides, and the detailed router, which starts in incremental mode on a database with
+routed nets, routes the nets without wires in its first three passes and leaves the others alone.
+
+The trial ran the stage on the partition's routed database of chan-signoff2 with the hold margin
+raised to 8 ps, so that it had work to do. The functional session added 2 hold buffers (func hold at
+FF +7.5 to +8.0 ps in the stage's own reading) and the shift session 2 more (+4.1 to +8.0 ps at FF),
+with 8 nets left to route. Setup at SS read +11.7 ps before and after, the figure of sign-off.
+
+Three faults came out of the trial and are fixed in the stage.
+
+- Extraction drops the router's patches from the database. With extraction inside the repair
+  session, the written database lost them, and the router then saw 204,645 violations. Extraction
+  now runs in a session of its own that writes only the SPEF.
+- The database keeps the global-route guides of every net, and the track assigner laid all of them
+  out again over the nets' own wires (178,911 vertical wires at the top in eco-trial2). The stage
+  now drops the guides of every net that keeps its wires.
+- Read back from the routed database, the router marked about 45 places that its own full run had
+  left clean (a bare ``drt::check_drc`` of the database before routing listed 236 markers, mostly
+  end-of-line keep-out and spacing on M2 and M3), and its passes from the fourth to the eleventh
+  never cleared them. The ECO route now ends after pass 3, and sign-off's routing and DRC checks
+  judge the result.
+
+Each pass still visits the whole die, about 6 minutes a pass on eight threads for the partition, so
+an ECO route of the partition takes about 30 minutes and one of the top about as long as a full
+detailed route. When a repair session changes nothing, the route is skipped. The rebuild in run
+release-1.0 is the stage's first use on a real build.
+
+handoff-views: the hand-off views loaded as an integrator loads them
+--------------------------------------------------------------------
+
+``make check-handoff-dpdc_chan check-handoff-dpdc_top check-handoff-selftest`` loads the views of
+each level in one OpenROAD session a corner: the ASAP7 technology LEF, the level's LEF, the corner's
+Liberty and the netlist's module header. It checks that the ports agree in the three views and lie
+on their planned edges and layers, and times one input and one output of each interface through a
+wrapper with a register on each side, with the clocks of the level's constraints, propagated. The
+GDS, the SPEF and the hold-buffer report are not read. The self-test fails the check on a LEF with
+``orx_data[0]`` moved to the east edge and on a Liberty without ``obs_pop``.
+
+On the views of top-route5 and chan-signoff2 the partition passed at SS, TT and FF (179 signal
+ports, 65 west and 114 east on M4, supplies on M5, every interface arc present, finite and of the
+expected sign). The top agreed on all 285 signal ports and its pin plan, but failed at every corner
+on one arc:
+
+.. code-block:: text
+
+   handoff: scan: scan_in[0] has no hold arc from clk_orx, the Liberty gives only setup from clk_orx
+   handoff: FAIL dpdc_top at SS, 1 problem
+
+The top's views are written from its functional SDC, which leaves hold from ``scan_in`` unchecked,
+and ``write_timing_model`` drops the hold arc of a port under such an exception. A chip-level
+shift-mode run could then not check hold into ``scan_in``, the one mode in which it carries data.
+The SDC of the views now keeps that arc (commit 0f507c3), and run release-1.0 checks the rebuilt
+views.
