@@ -4,8 +4,8 @@ Bornholm-DPDC design review
 The plan was reviewed against the requirements by reviewers who had no part in
 it. They worked concrete cases through it and reported each fault with the case
 that shows it. Findings 1 to 9 come from the review of the plan. Findings 10 to
-14 come from a second review of the specification. Rows 15 to 17 record changes
-made since the plan was reviewed. The last column names the testbench runs
+14 come from a second review of the specification. Rows 15 to 21 record changes
+and faults found since the plan was reviewed. The last column names the testbench runs
 (``test=NAME``) that check each case, or, where no run of the testbench can see
 the fault, the flow run or check that covers it (see ``runs/README.rst``).
 
@@ -81,8 +81,8 @@ the fault, the flow run or check that covers it (see ``runs/README.rst``).
      - medium
      - Every macro input is launched by a falling-edge flop next to the
        macro, which gives hold half a period.
-     - top sign-off run, hold in both modes at SS and FF, and the top's
-       hold-buffer report
+     - run release-1.0, hold of the top in both modes at SS, TT and FF, and
+       the top's hold-buffer report
    * - 9
      - The top core missed 52% (49.4% at 390 x 260 um), and a 52% core of
        380 x 253 um left 0.7 um around a 252 um partition column.
@@ -90,7 +90,8 @@ the fault, the flow run or check that covers it (see ``runs/README.rst``).
      - Partitions at most 50 um tall (about 118 x 50 um), a core of about
        383 x 255 um, and an outline fixed at RTL freeze from synthesized
        areas.
-     - the floorplan check in CI, runs top-place and top-place2
+     - the floorplan check in CI, runs top-place and top-place2, the
+       die-area goals of run release-1.0
    * - 10
      - The start rule counted ``SETTLE`` and the loop from the switch alone.
        The first FIFO word then came from samples about 23 cycles older (14 of
@@ -152,7 +153,7 @@ the fault, the flow run or check that covers it (see ``runs/README.rst``).
        between captures and causes no functional failure.
      - low
      - Not yet fixed.
-     - the power check of the sign-off runs, on the activity of
+     - the power check of run release-1.0, on the activity of
        ``test=workload``
    * - 17
      - An AHB read of the delay line while a capture is pairing waits for pair
@@ -163,6 +164,42 @@ the fault, the flow run or check that covers it (see ``runs/README.rst``).
        macros. Firmware must not read it during captures when other bus
        traffic is time-critical.
      - ``test=firmware``, ``test=scheduler``, ``test=loops``
+   * - 18
+     - In shift mode one test clock drives both clock ports of a partition,
+       so the paths between its ``clk_dfe`` and ``clk_orx`` trees are hold
+       paths that only flat timing sees. The top delivered ``clk_orx`` 31 ps
+       after ``clk_dfe`` at ``u_chan0`` where the partition assumed 11 ps,
+       and ``dfe_reset_n`` to the clock gate's reset synchronizer missed hold
+       by 0.8 ps at FF inside ``u_chan0`` and ``u_chan1``.
+     - medium
+     - The partition's shift-hold stage repairs every register that captures
+       from the other tree for 30 ps of spread either way.
+     - the own flat-timing check in shift mode at FF, runs shift-crossings
+       and release-1.0
+   * - 19
+     - The top's timing views had no hold arc on ``scan_in``, since the
+       functional SDC they are written from leaves that hold unchecked, so a
+       chip-level shift-mode run could not check hold into the port.
+     - medium
+     - The SDC of the views keeps the hold arc of ``scan_in``.
+     - ``check-handoff-dpdc_top``, runs handoff-views and release-1.0
+   * - 20
+     - The top holds 37,421 synthesized cells of its own against the plan's
+       15,000, because its 7,978 flops, most of them with an inverter, make
+       half its cell area.
+     - low
+     - The estimate is corrected from a synthesis that keeps the hierarchy.
+       No unit holds more than its function needs, and no function was
+       added or removed.
+     - ``make synth-units``, the size check of run release-1.0
+   * - 21
+     - Read back from a routed database, the detailed router marks about 45
+       places that its full run had left clean and never clears them, so an
+       ECO route ran pass after pass.
+     - low
+     - The ECO route ends after its incremental passes and one pass of
+       repair, and sign-off's routing and DRC checks judge the result.
+     - run eco-trial3, the ECO stage of run release-1.0
 
 The review also checked and found to hold the sample rates, the word layouts
 against the macro widths, the macro sizes against their LEFs, the port budgets,
