@@ -39,9 +39,9 @@ where the capture writer stores their output. The partition parameter
 ``ROT_STAGES`` sets the number of micro-rotations per rotator. It is 12, set as
 the module default in the generated package ``dpdc_chan_pkg``, because the top
 instantiates the partition without a parameter override. The plan allowed 12
-to 16 stages. At the first synthesis 12 came nearest the planned 24,000 cells
-of a partition, with 25,702 cells against 26,748 at 14 and 27,844 at 16 in a
-plain Yosys trial synthesis. Throughput does not depend on the stage count.
+to 16 stages. 12 came nearest the planned 24,000 cells of a partition, with
+25,956 cells against 27,108 at 14 and 28,775 at 16 in the ORFS synthesis of run
+chan-synth-trial. Throughput does not depend on the stage count.
 
 .. list-table:: Clocks
    :header-rows: 1
