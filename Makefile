@@ -332,7 +332,8 @@ clean-dpdc_chan:
 # The partition's sign-off runs beside the top's layout, and the own checks beside the top's sign-off.
 # The top's sign-off starts only once the partition's has ended, since its check 'levels' reads that
 # verdict. Every step runs even when one before it fails, and the target fails at the end if any did.
-# SIGNOFF_ARGS is given to both sign-off runs (--record writes runs/signoff.csv).
+# SIGNOFF_ARGS is given to both sign-off runs (--record writes runs/signoff.csv). A release run
+# compares its figures with that record, so it is a run of its own: signoff run ... --release.
 SIGNOFF_ARGS ?=
 .PHONY: signoff
 signoff:
