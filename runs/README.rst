@@ -813,3 +813,52 @@ and ``write_timing_model`` drops the hold arc of a port under such an exception.
 shift-mode run could then not check hold into ``scan_in``, the one mode in which it carries data.
 The SDC of the views now keeps that arc (commit 0f507c3), and run release-1.0 checks the rebuilt
 views.
+
+release-1.0: clean make signoff and release runs
+------------------------------------------------
+
+``make signoff THREADS=4 ROUTE_THREADS=8 SIGNOFF_ARGS=--record`` runs in a fresh clone of the
+repository with an empty ``build/``, a private ``HOME`` and no lock beside it. It began at 16:50 on
+commit 8a93bea with ``--record --release``, which sign-off refuses ("CI and releases compare figures
+with the record; write it in a run of your own"), so the partition's sign-off stopped at once. The
+command was stopped during the top's global placement and started again at 18:22 with
+``--record`` alone on the same build folder, where make reused every finished stage by its content
+stamps. Before the stages they touch had run, the clone took the commits up to 889be7d (the
+directed bench run, the picture script, the ECO route's end pass and notes in the Makefile); no
+finished stage had read a file that changed.
+
+The partition was rebuilt from synthesis to its views in 76 minutes. Its ECO stage changed nothing
+in functional mode and added one hold buffer in shift mode, on ``rst_dfe_n`` at FF (hold +3.7 to
++4.9 ps in the stage's own reading), and rerouted its two nets in 17 minutes
+(``runs/reports/release-1.0-eco.txt``). The router left 44 markers after its last pass, all metal
+spacing on M1 and M2 next to clock-tree nets, and sign-off's routing check found no broken rule.
+The partition's sign-off passed with 26 checks and recorded its figures, and its release run,
+``signoff run signoff/dpdc_chan.toml --release`` from the project's root with the lock compared,
+passed with 28 checks.
+
+.. list-table::
+   :header-rows: 1
+
+   * - Partition figure
+     - chan-signoff2
+     - release-1.0
+   * - setup at SS (rotator stage, ``u_rotator0.z`` to ``x``)
+     - +11.7 ps
+     - +10.1 ps
+   * - worst hold, every mode and corner
+     - +2.2 ps
+     - +2.7 ps
+   * - cell area
+     - 4,019.4 um2
+     - 4,027.1 um2
+   * - die area, goal at most 6,927 um2
+     - 6,926.7 um2
+     - 6,926.7 um2
+   * - static IR drop, VDD and VSS
+     - 0.29%, 0.25%
+     - 0.29%, 0.25%
+   * - power, sustained workload
+     - 1.71 mW
+     - 1.71 mW
+
+The top was in detailed routing when this was written.

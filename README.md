@@ -10,20 +10,21 @@ decimate the 2457.6 Msps ORx stream by four. The block is built in ASAP7 at 1228
 
 ![Routed top level](runs/img/dpdc_top_final_small.png)
 
-Both levels are signed off by `signoff`. The partition `dpdc_chan` passes its full run (SIGNOFF
-PASS, run chan-signoff2), and so does the top `dpdc_top` (SIGNOFF PASS with 29 checks passed, run
-top-route5, flow of commit da50f5f). One of the project's own checks is open: flat timing of both
-levels in shift mode at FF misses hold by 0.8 ps inside two partitions, on paths that sign-off
-cannot see (see below). The figures below come from the runs in the last column, described in
-`runs/README.rst`. The RTL is frozen.
+Release 1.0 is being built by a clean `make signoff` from an empty build (run release-1.0, flow of
+commit 889be7d). The partition `dpdc_chan` has passed its sign-off there (SIGNOFF PASS, figures
+recorded) and its release run (SIGNOFF PASS under `--release`). The top `dpdc_top` was signed off on
+the earlier flow (SIGNOFF PASS, run top-route5); its rebuild in release-1.0 had not finished when
+this was written, and the two items listed in `signoff/pending` stay open until it does. The
+figures below come from the runs in the last column, described in `runs/README.rst`. The RTL is
+frozen.
 
 | target | limit | measured | run |
 |---|---|---|---|
 | capture rate, `FIGURE capture_cycles` | at most 256 `clk_dfe` cycles | 256 | bench, test=workload |
 | observed path, ORx port register to FIFO write | at most 36 `clk_orx` cycles | 26 register stages | specification, chan unit test |
 | ROT_STAGES | 12 to 16, nearest 24,000 cells | 12 (25,956 cells) | chan-synth-trial |
-| partition setup at SS, `clk_orx` | >= 0 ps | +11.7 ps | chan-signoff2 |
-| partition hold, every mode and corner | >= 0 ps | +2.2 ps (shift, FF) | chan-signoff2 |
+| partition setup at SS, `clk_orx` | >= 0 ps | +10.1 ps | release-1.0 |
+| partition hold, every mode and corner | >= 0 ps | +2.7 ps | release-1.0 |
 | top setup at SS | >= 0 ps | +111.4 ps | top-route5 |
 | top hold, every mode and corner | >= 0 ps | +9.6 ps (func, FF); shift-mode removal +53.0 ps (SS) | top-route5 |
 | flat timing, both levels in one session | setup and hold >= 0 ps | func met at SS, TT, FF (setup +11.7 ps at SS, hold +7.5 ps at FF); shift met at SS and TT; shift hold -0.8 ps at FF inside `u_chan0` and `u_chan1` | top-route5 |
@@ -43,22 +44,20 @@ cannot see (see below). The figures below come from the runs in the last column,
 ## What is closed and what is open
 
 Closed: the specification, interface and review table; the RTL, frozen (see below); the
-self-checking bench (ten runs, capture rate 256 cycles, coverage above 99%, mutant bars met); both
-levels from synthesis to a signed-off GDS with their hand-off views; scan through all 20 chains at
-gate level, partitions included; the four-state reset simulation; the frozen outlines. A rebuild of
-the partition from a clean checkout gave byte-identical LEF, Liberty and netlist and passed its
-full sign-off again.
+self-checking bench (eleven runs, capture rate 256 cycles, coverage above 99%, mutant bars met); the
+partition from an empty build to a signed-off GDS with its hand-off views and its release run
+(release-1.0); scan through all 20 chains at gate level, partitions included; the four-state reset
+simulation; the frozen outlines, which meet the die-area goals.
 
 Open, each listed in `signoff/pending`:
 
-- Flat timing of both levels in shift mode at FF misses hold by 0.8 ps on two endpoints inside
-  `u_chan0` and `u_chan1`, from `dfe_reset_n` to the first stage of the clock gate's reset
-  synchronizer. The partition alone passes every hold path by at least 2.2 ps, and the top's
-  skew between `clk_orx` and `clk_dfe` at those partitions takes the rest. The fix is a wider
-  shift-mode hold margin inside the partition and a rebuild of both levels.
-- `make signoff` has run end to end from a clean checkout only up to the top's sign-off: the
-  partition's half passed and reproduced its views exactly, and the top was built to its hand-off
-  views on the flow of commit 05d946c, one commit before the signed-off flow.
+- Flat timing of both levels in shift mode at FF missed hold by 0.8 ps inside `u_chan0` and
+  `u_chan1` in run top-route5, on paths between the partition's two clock trees that sign-off
+  cannot see. The partition now repairs every such crossing for a 30 ps spread of the top's clocks
+  (run shift-crossings); the rebuild of run release-1.0 is the test.
+- `make signoff` from a clean checkout (run release-1.0) has passed the partition and is building
+  the top; its top sign-off, the top's release run and the own checks have not ended.
+
 Also noted, and not a sign-off item:
 
 - The top holds 33,442 logic cells of its own against the plan's 15,000, and the whole block is
