@@ -30,24 +30,6 @@ foreach name {eco_setup_margin_ps eco_hold_margin_ps} {
   }
 }
 
-# Constraints of the mode
-# In functional mode the scan enable stays free, as in the flow, so that the shift hops are timed on
-# the functional trees. In shift mode the clock gates' test enable is freed, since OpenSTA passes no
-# edge through a gate whose test enable is held.
-set ::clock_tree_built 1
-if {$mode eq "func"} {
-  source flow/common/flow_sdc.tcl
-} elseif {$mode eq "shift"} {
-  read_sdc constraints/$design.shift.sdc
-  unset_case_analysis [get_ports test_mode]
-} else {
-  error "eco: MODE must be func or shift, not '$mode'"
-}
-set_propagated_clock [all_clocks]
-set_dont_use $::env(REPAIR_DONT_USE)
-set_routing_layers -signal $min_routing_layer-$max_routing_layer \
-  -clock $min_clock_routing_layer-$max_routing_layer
-
 # Parasitics of the routed wires at both corners
 # The SPEF comes from eco_extract.tcl, run on the same database. Nets that an earlier ECO session left
 # without wires have none, which counts them as unloaded.
@@ -55,6 +37,33 @@ source flow/common/parasitics.tcl
 foreach corner_name {SS FF} {
   read_spef -corner $corner_name $::env(SPEF)
 }
+
+# Constraints of the mode
+# In functional mode the scan enable stays free, as in the flow, so that the shift hops are timed on
+# the functional trees. In shift mode the clock gates' test enable is freed, since OpenSTA passes no
+# edge through a gate whose test enable is held.
+# The SDC counts the port budgets from the register nearest the mean clock arrival, chosen when it is
+# read, so it is read once more after the tree is propagated and annotated. Chosen on the bare tree,
+# the reference left the stage's reading of the reset ports' shift-mode hold 10 ps above sign-off's
+# (release-1.0).
+proc read_mode_constraints {mode} {
+  global design
+  if {$mode eq "func"} {
+    source flow/common/flow_sdc.tcl
+  } elseif {$mode eq "shift"} {
+    read_sdc constraints/$design.shift.sdc
+    unset_case_analysis [get_ports test_mode]
+  } else {
+    error "eco: MODE must be func or shift, not '$mode'"
+  }
+  set_propagated_clock [all_clocks]
+}
+set ::clock_tree_built 1
+read_mode_constraints $mode
+read_mode_constraints $mode
+set_dont_use $::env(REPAIR_DONT_USE)
+set_routing_layers -signal $min_routing_layer-$max_routing_layer \
+  -clock $min_clock_routing_layer-$max_routing_layer
 
 # Give each net's pins and their places, to find the nets that the repair touched
 proc net_signatures {block} {
