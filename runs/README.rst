@@ -163,6 +163,24 @@ standard-cell area without taps or fill. A dash means that the run did not measu
      - 0
      - 0 (router and sign-off)
      - 6,011
+   * - release-1.0
+     - dpdc_chan
+     - clean make signoff: ECO, GDS, views, sign-off and release run
+     - +10.1 (sign-off)
+     - 0
+     - +2.7 (shift, FF, sign-off)
+     - 0
+     - 0 (sign-off)
+     - 4,027
+   * - release-1.0
+     - dpdc_top
+     - clean make signoff: ECO, GDS, views, sign-off
+     - +14.0 (sign-off)
+     - 0
+     - -5.9 (shift, FF, sign-off)
+     - 0
+     - 0 (sign-off)
+     - 6,026
 
 The figures come from the reports under ``build/<level>/reports/`` of each run. The runs from
 chan-route to chan-signoff were made on the flow of commit 2e75f96, the top's runs from
@@ -861,4 +879,87 @@ passed with 28 checks.
      - 1.71 mW
      - 1.71 mW
 
-The top was in detailed routing when this was written.
+The top was rebuilt from synthesis to its views in about 3 hours 30 minutes; its detailed
+route took 1 hour 33 minutes on eight threads and left no violation. Its ECO stage then had real
+work (``runs/reports/release-1.0-eco.txt``).
+
+- In functional mode the stage read setup at SS at -15.6 ps on ``orx_data[33]`` to its port
+  register, whose path carries twelve hold buffers from the shift-mode repair, and resized four
+  cells to +1.3 ps in its own reading.
+- In shift mode it read hold at FF at +0.3 ps and added two hold buffers (+4.1 ps).
+- It rerouted 11 nets in 48.5 minutes (four passes over the whole die, about 26 minutes for the
+  first). The router left 110 markers after pass 3, and sign-off's routing check found no broken
+  rule.
+
+Sign-off of the top ended SIGNOFF FAIL on one item. Hold in shift mode at FF misses by 5.9 ps from
+``rst_orx_n`` to ``orx_in_reset`` and by 3.4 ps to ``chan_orx_reset_n[0]``, two ``clk_orx``
+registers that take the reset port as data:
+
+.. code-block:: text
+
+   FAIL  slack        44 of 45 items passed
+   rst_orx_n (input port clocked by clk_scan) to orx_in_reset$_DFF_P_/D    -0.0059 slack (VIOLATED)
+   rst_orx_n (input port clocked by clk_scan) to chan_orx_reset_n[0]$_DFF_P_/D    -0.0034 slack (VIOLATED)
+
+The ECO stage had read these paths at +0.3 ps before its repair, 6 ps above sign-off. The SDC
+counts a port's budget from the register nearest the mean clock arrival, chosen when the SDC is
+read, and the ECO sessions read it before the parasitics, so their reference came from the bare
+tree. With the parasitics read first and the SDC read again on the propagated tree (commit
+7320ede), the shift session reads -6.7 ps on the routed top of this run and repairs it to +4.1 ps
+with three cells and six nets. That fix has not been through the flow yet: the next run rebuilds
+both levels from their ECO stage, about 2 hours, and then signs the top off again.
+
+Every other check of the top passed: 27 checks, with DRC and LVS clean, IR drop 1.16% on both rails
+against 2%, power 85.2 mW on the sustained workload, setup at SS +14.0 ps (``orx_data[20]`` to its
+port register), func hold at FF +4.1 ps, and the die area of 113,767.7 um2 within its goal. The
+top's figures are recorded in ``runs/signoff.csv``, the failing hold among them. The top's release
+run was not made, since a release admits nothing open.
+
+The own checks ran beside the top's sign-off (``make -k own-checks``). Four-state reset, scan shift
+through all 4 chains of the partition and all 20 of the top, the hold-buffer and SLVT shares (1.42%
+and 10.5% in the partition, 6.81% and 1.78% at the top) and every flat-timing session of the
+partition passed. At the top, insertion and skew passed at SS (``clk_dfe`` 317.5 to 370.7 ps, skew
+53.2 ps; ``clk_orx`` 376.0 to 430.9 ps, 54.9 ps; ``hclk`` 359.0 to 367.5 ps, 8.5 ps) and at FF
+(``clk_dfe`` 188.9 to 238.4 ps, 49.5 ps; ``clk_orx`` 229.2 to 263.9 ps, 34.7 ps; ``hclk`` 209.3 to
+218.5 ps, 9.3 ps), and flat timing passed in func mode at SS, TT and FF and in shift mode at SS and
+TT. In shift mode at FF it failed by 0.9 ps on the same path as sign-off, ``rst_orx_n`` to
+``orx_in_reset``. The crossings inside the partitions, the cause of the flat miss in top-route5,
+now pass. The hand-off check passed at both levels at SS, TT and FF, the top's views now with their
+hold arc on ``scan_in``, and the self-test passed, each check failing on its bad input. The ten worst endpoints of each mode and corner are in
+``runs/reports/flat-timing-release-1.0.txt`` (before: ``runs/reports/flat-timing-top-route5.txt``).
+
+.. list-table::
+   :header-rows: 1
+
+   * - Flat hold, shift mode at FF
+     - top-route5
+     - release-1.0
+   * - ``u_chan0``, ``dfe_reset_n`` to the gate's reset synchronizer
+     - -0.8 ps
+     - not among the ten worst (worst inside a partition +6.9 ps)
+   * - ``u_chan2``, FIFO overflow flag to its synchronizer
+     - +1.4 ps
+     - not among the ten worst
+   * - the top's ``rst_orx_n`` to ``orx_in_reset``
+     - not among the ten worst
+     - -0.9 ps
+   * - worst of the top, every mode and corner, setup at SS
+     - +11.7 ps (rotator inside the partition)
+     - +9.9 ps (``orx_data[20]`` to its port register)
+
+The partition's margins are thin. Setup at SS (+10.1 ps) is set by the rotator's micro-rotation
+stage, ``u_rotator0.z[0][47]`` to ``x[0][59]`` through 19 levels of logic in one ``clk_orx``
+cycle. If a rebuild moved it below zero, the next fix is a setup margin of about 15 ps in the
+partition's placement and tree repair (``setup_margin_ps`` is 0), which lets repair size that stage
+and move it to SLVT (10.5% SLVT against a limit of 35%), or a setup margin in the ECO stage. Hold
+(+2.7 ps, shift mode at FF) is set by the input ``obs_pop`` to its register, which has no minimum
+input delay and is counted from the mean clock arrival. The shift-hold stage repairs it to 10 ps on
+the global-route estimate, routing took about 7 ps, and the ECO stage repairs every hold path to
+4 ps in its own reading. The next fix is an ECO hold margin of about 6 ps, which reroutes only the
+nets it touches.
+
+The whole run took about 5 hours 40 minutes of wall-clock time, with ``THREADS=4`` and
+``ROUTE_THREADS=8`` on the 15-core machine, the partition's sign-off beside the top's layout and
+the own checks beside the top's sign-off. ``make signoff`` ended FAILED on the top's sign-off and
+the flat-timing check. Not run: the top's release run, and the rebuild with the ECO fix of commit
+7320ede. The integration notes keep the figures of top-route5 and chan-signoff2.

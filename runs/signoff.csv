@@ -14,16 +14,16 @@ dpdc_chan,synth_cells,25956
 dpdc_chan,timed_endpoints,16536
 dpdc_chan,wire_length_um,78085.7
 dpdc_top,bench_capture_cycles,256
-dpdc_top,cell_area_um2,6011.3
+dpdc_top,cell_area_um2,6025.83
 dpdc_top,core_area_um2,110812
 dpdc_top,die_area_um2,113768
 dpdc_top,excepted_endpoints,842
 dpdc_top,exceptions,26
-dpdc_top,hold_slack_ns,0.009564
+dpdc_top,hold_slack_ns,-0.005911
 dpdc_top,max_delays_ns,6.4414
 dpdc_top,period_ns,0.8138
-dpdc_top,power_mw,85.1185
-dpdc_top,setup_slack_ns,0.111423
+dpdc_top,power_mw,85.2003
+dpdc_top,setup_slack_ns,0.013976
 dpdc_top,synth_cells,37421
 dpdc_top,timed_endpoints,38165
-dpdc_top,wire_length_um,374033
+dpdc_top,wire_length_um,375450

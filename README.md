@@ -8,63 +8,101 @@ channels (band A, band B and the two third-order intermodulation products) each 
 decimate the 2457.6 Msps ORx stream by four. The block is built in ASAP7 at 1228.8 MHz as a top level
 `dpdc_top` with 20 SRAM macros and four hardened copies of the channel partition `dpdc_chan`.
 
-![Routed top level](runs/img/dpdc_top_final_small.png)
+![Top level of release 1.0: logic cells, macro and partition outlines with their pins, clock trees](runs/img/dpdc_top_final_small.png)
 
-Release 1.0 is being built by a clean `make signoff` from an empty build (run release-1.0, flow of
-commit 889be7d). The partition `dpdc_chan` has passed its sign-off there (SIGNOFF PASS, figures
-recorded) and its release run (SIGNOFF PASS under `--release`). The top `dpdc_top` was signed off on
-the earlier flow (SIGNOFF PASS, run top-route5); its rebuild in release-1.0 had not finished when
-this was written, and the two items listed in `signoff/pending` stay open until it does. The
-figures below come from the runs in the last column, described in `runs/README.rst`. The RTL is
+The picture shows the top of run release-1.0 (`make pictures`): logic cells in blue, the SRAMs and
+partitions by outline with their signal pins, and the `clk_dfe`, `clk_orx` and `hclk` trees to their
+leaf buffers.
+
+Release 1.0 is not signed off. Run release-1.0 rebuilt both levels from an empty build with
+`make signoff` on the flow of commit 889be7d. The partition `dpdc_chan` passed its sign-off (SIGNOFF
+PASS, figures recorded) and its release run (SIGNOFF PASS under `--release`). The top `dpdc_top`
+ended SIGNOFF FAIL on one item: shift-mode hold at FF misses by 5.9 ps on two registers that take
+the reset port `rst_orx_n` as data. The cause is found and fixed in the ECO stage (commit 7320ede),
+and that fix has not yet been through a rebuild; `signoff/pending` lists the item with its figure.
+The figures below come from the runs in the last column, described in `runs/README.rst`. The RTL is
 frozen.
 
 | target | limit | measured | run |
 |---|---|---|---|
-| capture rate, `FIGURE capture_cycles` | at most 256 `clk_dfe` cycles | 256 | bench, test=workload |
+| capture rate, `FIGURE capture_cycles` | at most 256 `clk_dfe` cycles | 256 | release-1.0 (bench, test=workload) |
 | observed path, ORx port register to FIFO write | at most 36 `clk_orx` cycles | 26 register stages | specification, chan unit test |
 | ROT_STAGES | 12 to 16, nearest 24,000 cells | 12 (25,956 cells) | chan-synth-trial |
 | partition setup at SS, `clk_orx` | >= 0 ps | +10.1 ps | release-1.0 |
-| partition hold, every mode and corner | >= 0 ps | +2.7 ps | release-1.0 |
-| top setup at SS | >= 0 ps | +111.4 ps | top-route5 |
-| top hold, every mode and corner | >= 0 ps | +9.6 ps (func, FF); shift-mode removal +53.0 ps (SS) | top-route5 |
-| flat timing, both levels in one session | setup and hold >= 0 ps | func met at SS, TT, FF (setup +11.7 ps at SS, hold +7.5 ps at FF); shift met at SS and TT; shift hold -0.8 ps at FF inside `u_chan0` and `u_chan1` | top-route5 |
-| insertion delay, `clk_orx`, `clk_dfe`, flat | at most 595 ps | 442.6 ps (`clk_dfe`, SS) | top-route5 |
-| skew per domain, flat | within 100 ps | 72.6 ps `clk_dfe`, 52.4 ps `clk_orx`, 11.4 ps `hclk` (SS) | top-route5 |
-| hold buffers | under 10% of cell area | 1.23% partition, 6.57% top | chan-signoff2, top-route5 |
-| SLVT cells | at most 35% | 10.5% partition, 1.76% top | chan-signoff2, top-route5 |
-| outline, frozen | 3:2 top, partition at most 50 um tall | top die 413.1 x 275.4 um (113,768 um2); partition 138.672 x 49.950 um | top-place, chan-place |
-| utilization | 58% partition, 52% top at the start | 58.0% and 51.9% at the floorplan, 52.5% top as routed | floorplan reports, top-route5 |
-| routing layers | partition M1 to M5, top to M7 | partition M2 to M5, top M2 to M7, 0 router violations at both | chan-route, top-route5 |
-| static IR drop | 1% partition, 2% top | 0.29% partition; top 1.17% (VDD), 1.16% (VSS) on a 35 um bump grid | chan-signoff2, top-route5 |
-| power, sustained workload | none | 1.71 mW a partition, 85.1 mW the top with its macros and partitions | chan-signoff2, top-route5 |
-| DRC and LVS | clean | clean at both levels | chan-signoff2, top-route5 |
-| coverage | 90% lines and branches | top 99.8% lines, 99.7% branches; partition 100% | signoff coverage |
-| mutants | 85% all, 70% control | 90% and 85% | signoff mutants |
+| partition hold, every mode and corner | >= 0 ps | +2.7 ps (shift, FF) | release-1.0 |
+| top setup at SS | >= 0 ps | +14.0 ps (`orx_data[20]` to its port register) | release-1.0 |
+| top hold, every mode and corner | >= 0 ps | func +4.1 ps (FF); shift -5.9 ps (FF, `rst_orx_n` to `orx_in_reset`), met at SS and TT | release-1.0 |
+| flat timing, both levels in one session | setup and hold >= 0 ps | func met at SS, TT and FF; shift met at SS and TT; shift at FF -0.9 ps on the top's `rst_orx_n` to `orx_in_reset`, the sign-off miss above; inside the partitions the worst shift hold at FF is +6.9 ps (-0.8 ps in top-route5) | release-1.0 |
+| insertion delay, `clk_orx`, `clk_dfe`, flat | at most 595 ps | 430.9 ps (`clk_orx`, SS) | release-1.0 |
+| skew per domain, flat | within 100 ps | 53.2 ps `clk_dfe`, 54.9 ps `clk_orx`, 8.5 ps `hclk` (SS) | release-1.0 |
+| hold buffers | under 10% of cell area | 1.42% partition, 6.81% top | release-1.0 |
+| SLVT cells | at most 35% | 10.5% partition, 1.78% top | release-1.0 |
+| die area, frozen outline | at most 6,927 um2 partition, 113,768 um2 top | 6,926.7 um2 (138.672 x 49.950 um); 113,767.7 um2 (413.1 x 275.4 um) | release-1.0 |
+| utilization | 58% partition, 52% top at the start | 58.0% and 51.9% at the floorplan | release-1.0 |
+| routing layers | partition M1 to M5, top to M7 | partition M2 to M5, top M2 to M7, no rule broken at either level | release-1.0 |
+| static IR drop | 1% partition, 2% top | 0.29% partition; top 1.16% (VDD and VSS) on a 35 um bump grid | release-1.0 |
+| power, sustained workload | none | 1.71 mW a partition, 85.2 mW the top with its macros and partitions | release-1.0 |
+| DRC and LVS | clean | clean at both levels | release-1.0 |
+| coverage | 90% lines and branches | top 99.8% lines, 99.7% branches; partition 100% | release-1.0 |
+| mutants | 85% all, 70% control | top 90% and 85%; partition 93% and 85% | release-1.0 |
+
+## Release 1.0
+
+Release 1.0 is the block as chip integration receives it, and it is not signed off: the top misses
+one sign-off item, listed below. Its figures come from run release-1.0, a `make signoff` from an empty
+build on the flow of commit 889be7d, which built every hand-off view of both levels. Later commits
+change the documents, the records and pictures, and the ECO stage's reading of the constraints
+(commit 7320ede), which is the fix of the open item and has not yet been through a rebuild.
+
+Signed off: the partition `dpdc_chan` (SIGNOFF PASS, and SIGNOFF PASS under `--release`). Not
+signed off: the top `dpdc_top` (SIGNOFF FAIL on shift-mode hold at FF, -5.9 ps); its release run was
+not made, since a release run admits nothing open.
+
+Tools used: OpenROAD 26Q2 with OpenSTA 3.1.0, OpenROAD-flow-scripts as installed in `$FLOW_HOME` with
+its ASAP7 platform, Yosys 0.69 with `read_slang`, Verilator 5.046, Icarus Verilog 13.0, KLayout
+0.30.8, Python 3.11 with NumPy, and `signoff` 1.6d.
+
+To rebuild every result from the checkout, run `make signoff THREADS=4 ROUTE_THREADS=8
+SIGNOFF_ARGS=--record` in a fresh clone (about five and a half hours on fifteen cores, most of it the
+top's routing and its ECO), then `signoff run signoff/dpdc_chan.toml --release` and
+`signoff run signoff/dpdc_top.toml --release` from the project's root. The hand-off views land in
+`build/handoff/dpdc_chan/` and `build/handoff/dpdc_top/`, and `doc/integration.rst` says how to use
+them. `make pictures` draws the layout pictures of `runs/img/`.
 
 ## What is closed and what is open
 
 Closed: the specification, interface and review table; the RTL, frozen (see below); the
-self-checking bench (eleven runs, capture rate 256 cycles, coverage above 99%, mutant bars met); the
-partition from an empty build to a signed-off GDS with its hand-off views and its release run
-(release-1.0); scan through all 20 chains at gate level, partitions included; the four-state reset
-simulation; the frozen outlines, which meet the die-area goals.
+self-checking bench (eleven runs, capture rate 256 cycles); the partition from an empty build to a
+signed-off GDS with its hand-off views and its release run; the post-route ECO stage of both levels,
+which repaired real misses on the top of release-1.0; scan through all 20 chains at gate level,
+partitions included; the four-state reset simulation; the frozen outlines, which meet the die-area
+goals.
 
 Open, each listed in `signoff/pending`:
 
-- Flat timing of both levels in shift mode at FF missed hold by 0.8 ps inside `u_chan0` and
-  `u_chan1` in run top-route5, on paths between the partition's two clock trees that sign-off
-  cannot see. The partition now repairs every such crossing for a 30 ps spread of the top's clocks
-  (run shift-crossings); the rebuild of run release-1.0 is the test.
-- `make signoff` from a clean checkout (run release-1.0) has passed the partition and is building
-  the top; its top sign-off, the top's release run and the own checks have not ended.
+- `dpdc_top:slack:hold/shift/FF`: hold in shift mode at FF misses by 5.9 ps from `rst_orx_n` to
+  `orx_in_reset` and by 3.4 ps to `chan_orx_reset_n[0]` (run release-1.0). The ECO stage had read
+  these paths 6 ps better than sign-off, because it read the SDC before the parasitics and so
+  counted the port budget from another reference register. With that fixed (commit 7320ede) it reads
+  -6.7 ps on the routed top and repairs it to +4.1 ps with three cells. The next run rebuilds both
+  levels from their ECO stage (about 2 hours) and signs the top off again.
+- `dpdc_top-flat-timing`: the own flat-timing check fails in shift mode at FF by 0.9 ps on the
+  same path, `rst_orx_n` to `orx_in_reset` (run release-1.0). The crossings inside the partitions,
+  which failed in top-route5, now pass (worst +6.9 ps), so this row closes with the sign-off item.
 
 Also noted, and not a sign-off item:
 
-- The top holds 33,442 logic cells of its own against the plan's 15,000, and the whole block is
-  about 132,000 cells against the planned 111,000.
+- The top holds 37,421 synthesized cells of its own against the plan's 15,000 (33,442 without
+  buffers and ties); the specification's size section gives the count of each unit and why.
 - About 200 flops per channel (the ORx input register, configuration registers and NCO) run on the
   ungated clock and toggle while the channel is idle. This costs power only and is listed in
   `doc/design_review.rst`.
+- The top's ORx port paths carry up to twelve hold buffers from the shift-mode repair, which leaves
+  setup at SS at +14.0 ps there (+111.4 ps in top-route5).
+- Sign-off adds the specification's macro power for IR to each SRAM's own Liberty power, so the IR
+  and power figures count the SRAMs twice over; `doc/integration.rst` says so.
+- The figures in `doc/integration.rst` come from runs top-route5 and chan-signoff2 and name them;
+  they were not refreshed to release-1.0.
 - The SDC sets no `set_max_transition -clock_path`, so no own clock-slew check is run; sign-off's
   limit of 60 ps at the registers' clock pins applies and passes.
 
