@@ -885,7 +885,8 @@ work (``runs/reports/release-1.0-eco.txt``).
 
 - In functional mode the stage read setup at SS at -15.6 ps on ``orx_data[33]`` to its port
   register, whose path carries twelve hold buffers from the shift-mode repair, and resized four
-  cells to +1.3 ps in its own reading.
+  cells to +1.3 ps in its own reading. Sign-off read +14.0 ps on these port paths afterwards; the
+  reference fault described below may have moved the stage's reading of them too.
 - In shift mode it read hold at FF at +0.3 ps and added two hold buffers (+4.1 ps).
 - It rerouted 11 nets in 48.5 minutes (four passes over the whole die, about 26 minutes for the
   first). The router left 110 markers after pass 3, and sign-off's routing check found no broken

@@ -74,7 +74,7 @@ them. `make pictures` draws the layout pictures of `runs/img/`.
 Closed: the specification, interface and review table; the RTL, frozen (see below); the
 self-checking bench (eleven runs, capture rate 256 cycles); the partition from an empty build to a
 signed-off GDS with its hand-off views and its release run; the post-route ECO stage of both levels,
-which repaired real misses on the top of release-1.0; scan through all 20 chains at gate level,
+which repaired what it read as misses in both levels of release-1.0; scan through all 20 chains at gate level,
 partitions included; the four-state reset simulation; the frozen outlines, which meet the die-area
 goals.
 
