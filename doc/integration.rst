@@ -12,7 +12,11 @@ document.
 
 The figures in this guide come from run top-route5 for the top and run
 chan-signoff2 for the partition, and both levels passed sign-off (SIGNOFF PASS)
-in those runs. The items that are still open are listed at the end.
+in those runs. Release 1.0 was rebuilt from an empty build in run release-1.0:
+its partition passed sign-off and its release run, and its top misses hold in
+shift mode at FF by 5.9 ps, so release 1.0 is not signed off. The figures
+below have not yet been refreshed to that run. The items that are still open
+are listed at the end.
 
 Hand-off views
 --------------
@@ -751,14 +755,14 @@ Open items
 
 The open items are kept in ``signoff/pending``.
 
-* Flat timing in shift mode at FF misses hold by 0.8 ps on two endpoints inside
-  ``u_chan0`` and ``u_chan1``, from ``dfe_reset_n`` to the first stage of the
-  clock gate's reset synchronizer (run top-route5). Func mode and shift mode at
-  SS and TT are met. The partition alone passes all hold paths in shift mode
-  by at least 2.2 ps (run chan-signoff2), and the skew between ``clk_orx`` and
-  ``clk_dfe`` that the top delivers to those partitions takes the rest.
-  Sign-off cannot see these paths, because it times the partitions by their
-  models. The fix is a wider shift-mode hold margin inside the partition,
-  which needs a rebuild of both levels and will change the views.
-* The views come from the runs named above. ``make signoff`` has not yet run
-  from a clean checkout through the top's sign-off.
+* The top of run release-1.0 misses hold in shift mode at FF by 5.9 ps from
+  ``rst_orx_n`` to ``orx_in_reset`` and by 3.4 ps to ``chan_orx_reset_n[0]``.
+  The ECO stage that should have repaired them read the port budget from
+  another reference register than sign-off. That is fixed in the flow, and the
+  top must be rebuilt from its ECO stage and signed off again, which will
+  change its views.
+* Flat timing in shift mode at FF misses by 0.9 ps on the same path (run
+  release-1.0). The crossings inside the partitions that missed in run
+  top-route5 are repaired for the spread of the top's clocks and now pass.
+* The figures of this guide come from runs top-route5 and chan-signoff2 and
+  are to be refreshed from the release run.
