@@ -46,12 +46,12 @@ foreach corner_name {SS FF} {
 # read, so it is read once more after the tree is propagated and annotated. Chosen on the bare tree,
 # the reference left the stage's reading of the reset ports' shift-mode hold 10 ps above sign-off's
 # (release-1.0).
+# flow_sdc.tcl reads the settings' variables, so it is sourced at the global level.
 proc read_mode_constraints {mode} {
-  global design
   if {$mode eq "func"} {
-    source flow/common/flow_sdc.tcl
+    uplevel #0 {source flow/common/flow_sdc.tcl}
   } elseif {$mode eq "shift"} {
-    read_sdc constraints/$design.shift.sdc
+    read_sdc constraints/$::design.shift.sdc
     unset_case_analysis [get_ports test_mode]
   } else {
     error "eco: MODE must be func or shift, not '$mode'"
