@@ -7,14 +7,38 @@
 # global routing gives those nets new guides; the detailed router then routes only the nets without
 # wires (flow/common/eco_route.tcl). A run that changes nothing writes the database unchanged.
 
-source flow/common/load_corners.tcl
 set level $::env(LEVEL)
 set mode $::env(MODE)
+
+# Corners of the session
+# The functional session repairs setup at SS and hold at FF. The shift session repairs hold only and
+# loads FF alone, as sign-off does: with both corners loaded, the SDC's port budgets count from the
+# register nearest the mean arrival of both corners rather than of FF, and the session read the
+# partition's shift-mode hold at FF 3.2 ps better than sign-off (+5.9 ps at worst where sign-off
+# read +2.7 ps from obs_pop, release-1.0's partition).
+if {$mode eq "shift"} {
+  set eco_corners {FF}
+  set platform_dir $::env(PLATFORM_DIR)
+  set corner FF
+  define_corners FF
+  source $platform_dir/liberty_suppressions.tcl
+  set lib_dir $platform_dir/lib/NLDM
+  foreach vt $::env(VT_LIST) {
+    foreach group {AO OA SIMPLE} {
+      read_liberty -corner FF $lib_dir/asap7sc7p5t_${group}_${vt}_FF_nldm_211120.lib.gz
+    }
+    read_liberty -corner FF $lib_dir/asap7sc7p5t_INVBUF_${vt}_FF_nldm_220122.lib.gz
+    read_liberty -corner FF $lib_dir/asap7sc7p5t_SEQ_${vt}_FF_nldm_220123.lib
+  }
+} else {
+  set eco_corners {SS FF}
+  source flow/common/load_corners.tcl
+}
 source flow/$level/settings.tcl
 if {$level eq "dpdc_top"} {
   source flow/dpdc_top/fences.tcl
   # The SRAMs have a typical view only, which serves both corners.
-  foreach corner_name {SS FF} {
+  foreach corner_name $eco_corners {
     foreach lib $::env(MACRO_LIBS) {
       read_liberty -corner $corner_name [string map [list CORNER $corner_name] $lib]
     }
@@ -30,11 +54,11 @@ foreach name {eco_setup_margin_ps eco_hold_margin_ps} {
   }
 }
 
-# Parasitics of the routed wires at both corners
+# Parasitics of the routed wires at each corner of the session
 # The SPEF comes from eco_extract.tcl, run on the same database. Nets that an earlier ECO session left
 # without wires have none, which counts them as unloaded.
 source flow/common/parasitics.tcl
-foreach corner_name {SS FF} {
+foreach corner_name $eco_corners {
   read_spef -corner $corner_name $::env(SPEF)
 }
 
@@ -114,6 +138,11 @@ puts $report "ECO of $level in $mode mode on [file tail $::env(IN_DB)]"
 puts $report "margins: setup $eco_setup_margin_ps ps, hold $eco_hold_margin_ps ps"
 set before [dict create]
 foreach corner_name {SS FF} {
+  if {$corner_name ni $eco_corners} {
+    dict set before setup_$corner_name "not-loaded"
+    dict set before hold_$corner_name "not-loaded"
+    continue
+  }
   dict set before setup_$corner_name [worst_slack max $corner_name]
   dict set before hold_$corner_name [worst_slack min $corner_name]
 }
@@ -183,6 +212,11 @@ global_route -end_incremental
 # Slack as the repair leaves it
 set after [dict create]
 foreach corner_name {SS FF} {
+  if {$corner_name ni $eco_corners} {
+    dict set after setup_$corner_name "not-loaded"
+    dict set after hold_$corner_name "not-loaded"
+    continue
+  }
   dict set after setup_$corner_name [worst_slack max $corner_name]
   dict set after hold_$corner_name [worst_slack min $corner_name]
 }
