@@ -64,13 +64,13 @@ endef
 define eco_stages
 build/$(1)/stamps/eco_func.sha: build/$(1)/5_route.odb FORCE
 	@scripts/stamp.sh $(1)/eco_func build/$(1)/5_route.odb flow/common/eco_extract.tcl flow/common/eco_repair.tcl \
-	  flow/$(1)/settings.tcl \
+	  flow/$(1)/settings.tcl $(wildcard flow/$(1)/eco.tcl) \
 	  flow/common/load_corners.tcl flow/common/flow_sdc.tcl flow/common/parasitics.tcl flow/common/platform.mk \
 	  constraints/$(1).func.sdc $(2)
 
 build/$(1)/stamps/eco_shift.sha: build/$(1)/5_3_eco_func.odb FORCE
 	@scripts/stamp.sh $(1)/eco_shift build/$(1)/5_3_eco_func.odb flow/common/eco_extract.tcl flow/common/eco_repair.tcl \
-	  flow/$(1)/settings.tcl flow/common/load_corners.tcl flow/common/parasitics.tcl flow/common/platform.mk \
+	  flow/$(1)/settings.tcl $(wildcard flow/$(1)/eco.tcl) flow/common/load_corners.tcl flow/common/parasitics.tcl flow/common/platform.mk \
 	  constraints/$(1).shift.sdc $(2)
 
 build/$(1)/stamps/eco_route.sha: build/$(1)/5_4_eco_shift.odb FORCE

@@ -35,6 +35,9 @@ if {$mode eq "shift"} {
   source flow/common/load_corners.tcl
 }
 source flow/$level/settings.tcl
+if {[file exists flow/$level/eco.tcl]} {
+  source flow/$level/eco.tcl
+}
 if {$level eq "dpdc_top"} {
   source flow/dpdc_top/fences.tcl
   # The SRAMs have a typical view only, which serves both corners.
