@@ -8,6 +8,9 @@ SHELL := /bin/bash
 LEVELS := dpdc_chan dpdc_top
 THREADS ?= 4
 ROUTE_THREADS ?= 8
+# The top routes on more threads: by then the partition is done, and its routing is most of the run.
+# Each count is pinned, since the router's result depends on it.
+TOP_ROUTE_THREADS ?= 12
 
 include flow/common/platform.mk
 

@@ -61,7 +61,8 @@ $(eval $(call openroad_stage,dpdc_top,final,build/dpdc_top/5_5_eco.odb,build/dpd
 
 # Routing runs take more threads, and only for themselves
 build/dpdc_top/5_1_global_route.odb build/dpdc_top/5_route.odb: \
-  private OPENROAD := openroad -exit -no_init -threads $(ROUTE_THREADS)
+  private OPENROAD := openroad -exit -no_init -threads $(TOP_ROUTE_THREADS)
+build/dpdc_top/5_5_eco.odb: private OPENROAD_ROUTE := openroad -exit -no_init -threads $(TOP_ROUTE_THREADS)
 
 # Build the partition's views before any layout stage reads them
 TOP_LAYOUT_STAGES := floorplan pdn scan global_place place chains cts global_route shift_hold route eco_func \
