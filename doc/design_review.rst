@@ -4,7 +4,7 @@ Bornholm-DPDC design review
 The plan was reviewed against the requirements by reviewers who had no part in
 it. They worked concrete cases through it and reported each fault with the case
 that shows it. Findings 1 to 9 come from the review of the plan. Findings 10 to
-14 come from a second review of the specification. Rows 15 to 21 record changes
+14 come from a second review of the specification. Rows 15 to 22 record changes
 and faults found since the plan was reviewed. The last column names the testbench runs
 (``test=NAME``) that check each case, or, where no run of the testbench can see
 the fault, the flow run or check that covers it (see ``runs/README.rst``).
@@ -81,7 +81,7 @@ the fault, the flow run or check that covers it (see ``runs/README.rst``).
      - medium
      - Every macro input is launched by a falling-edge flop next to the
        macro, which gives hold half a period.
-     - run release-1.0, hold of the top in both modes at SS, TT and FF, and
+     - run release-1.0b, hold of the top in both modes at SS, TT and FF, and
        the top's hold-buffer report
    * - 9
      - The top core missed 52% (49.4% at 390 x 260 um), and a 52% core of
@@ -91,7 +91,7 @@ the fault, the flow run or check that covers it (see ``runs/README.rst``).
        383 x 255 um, and an outline fixed at RTL freeze from synthesized
        areas.
      - the floorplan check in CI, runs top-place and top-place2, the
-       die-area goals of run release-1.0
+       die-area goals of run release-1.0b
    * - 10
      - The start rule counted ``SETTLE`` and the loop from the switch alone.
        The first FIFO word then came from samples about 23 cycles older (14 of
@@ -153,7 +153,7 @@ the fault, the flow run or check that covers it (see ``runs/README.rst``).
        between captures and causes no functional failure.
      - low
      - Not yet fixed.
-     - the power check of run release-1.0, on the activity of
+     - the power check of run release-1.0b, on the activity of
        ``test=workload``
    * - 17
      - An AHB read of the delay line while a capture is pairing waits for pair
@@ -175,14 +175,14 @@ the fault, the flow run or check that covers it (see ``runs/README.rst``).
      - The partition's shift-hold stage repairs every register that captures
        from the other tree for 30 ps of spread either way.
      - the own flat-timing check in shift mode at FF, runs shift-crossings
-       and release-1.0
+       and release-1.0b
    * - 19
      - The top's timing views had no hold arc on ``scan_in``, since the
        functional SDC they are written from leaves that hold unchecked, so a
        chip-level shift-mode run could not check hold into the port.
      - medium
      - The SDC of the views keeps the hold arc of ``scan_in``.
-     - ``check-handoff-dpdc_top``, runs handoff-views and release-1.0
+     - ``check-handoff-dpdc_top``, runs handoff-views and release-1.0b
    * - 20
      - The top holds 37,421 synthesized cells of its own against the plan's
        15,000, because its 7,978 flops, most of them with an inverter, make
@@ -191,7 +191,7 @@ the fault, the flow run or check that covers it (see ``runs/README.rst``).
      - The estimate is corrected from a synthesis that keeps the hierarchy.
        No unit holds more than its function needs, and no function was
        added or removed.
-     - ``make synth-units``, the size check of run release-1.0
+     - ``make synth-units``, the size check of run release-1.0b
    * - 21
      - Read back from a routed database, the detailed router marks about 45
        places that its full run had left clean and never clears them, so an
@@ -199,7 +199,18 @@ the fault, the flow run or check that covers it (see ``runs/README.rst``).
      - low
      - The ECO route ends after its incremental passes and one pass of
        repair, and sign-off's routing and DRC checks judge the result.
-     - run eco-trial3, the ECO stage of run release-1.0
+     - run eco-trial3, the ECO stage of runs release-1.0 and release-1.0b
+   * - 22
+     - The ECO stage counted the port budgets from another register than
+       sign-off, so it read the top's reset-port hold in shift mode at FF
+       6 ps better than sign-off and left -5.9 ps, and the partition's input
+       ports 4 ps better.
+     - medium
+     - The ECO sessions read the SDC after the parasitics, the shift session
+       loads FF alone as sign-off does, and the partition's ECO repairs hold
+       to 8 ps for the reading that remains.
+     - runs release-1.0 and release-1.0b, hold of both levels in shift mode
+       at FF
 
 The review also checked and found to hold the sample rates, the word layouts
 against the macro widths, the macro sizes against their LEFs, the port budgets,

@@ -10,13 +10,9 @@ macros, and you place it as one block. The function, ports and registers are
 given in the Bornholm-DPDC specification and the Bornholm-DPDC interface
 document.
 
-The figures in this guide come from run top-route5 for the top and run
-chan-signoff2 for the partition, and both levels passed sign-off (SIGNOFF PASS)
-in those runs. Release 1.0 was rebuilt from an empty build in run release-1.0:
-its partition passed sign-off and its release run, and its top misses hold in
-shift mode at FF by 5.9 ps, so release 1.0 is not signed off. The figures
-below have not yet been refreshed to that run. The items that are still open
-are listed at the end.
+The figures in this guide come from run release-1.0b, the build of release
+1.0, in which both levels passed sign-off (SIGNOFF PASS) and their release
+runs. The items that are still open are listed at the end.
 
 Hand-off views
 --------------
@@ -65,8 +61,8 @@ In the table, ``LEVEL`` stands for ``dpdc_top`` or ``dpdc_chan``.
 The corners are SS (0.63 V, 100 C), TT (0.70 V, 25 C) and FF (0.77 V, 0 C),
 and the Liberty files carry them as their nominal conditions. ASAP7 has one set
 of extraction rules, so the three SPEF files of a level are copies of one
-extraction, and the wire capacitance is the same at all three corners (55.2 pF
-at the top, run top-route5).
+extraction, and the wire capacitance is the same at all three corners (55.3 pF
+at the top, run release-1.0b).
 
 The timing models are written by ``write_timing_model`` from the func SDC with
 its ``set_driving_cell`` lines removed. Otherwise the modeled driver would be
@@ -90,19 +86,19 @@ attribute of a model is not the outline, so take the size from the LEF.
      - SLVT share (limit 35%)
      - Run
    * - ``dpdc_top``
-     - 43,453
-     - 6,011.30
-     - 5,421 (395.19 um2)
-     - 6.57%
-     - 1.76% (763 cells)
-     - top-route5
+     - 43,484
+     - 6,011.76
+     - 5,438 (396.43 um2)
+     - 6.59%
+     - 1.78% (775 cells)
+     - release-1.0b
    * - ``dpdc_chan``
-     - 26,531
-     - 4,019.40
-     - 677 (49.35 um2)
-     - 1.23%
-     - 10.47% (2,777 cells)
-     - chan-signoff2
+     - 26,642
+     - 4,027.49
+     - 788 (57.45 um2)
+     - 1.43%
+     - 10.42% (2,777 cells)
+     - release-1.0b
 
 Flat timing from the views
 ~~~~~~~~~~~~~~~~~~~~~~~~~~
@@ -170,7 +166,7 @@ four tracks (0.192 um) apart. A signal pin is 0.024 um wide and reaches
 0.084 um into the die. Each clock pin sits at the middle of its edge and is
 0.240 um long.
 
-.. list-table:: Pin centres in the LEF of run top-route5, in um from the lower-left corner
+.. list-table:: Pin centres in the LEF of run release-1.0b, in um from the lower-left corner
    :header-rows: 1
 
    * - Edge and layer
@@ -294,9 +290,9 @@ drive one 100 MHz test clock (``clk_scan``) into all three clock ports.
 The insertion delay below runs from the clock port, driven by a
 ``BUFx4_ASAP7_75t_R`` as the SDC models it, to every flop, latch and macro
 clock pin, partitions included. It comes from the project's clock tree check on
-the flat netlist with its parasitics (run top-route5).
+the flat netlist with its parasitics (run release-1.0b).
 
-.. list-table:: Insertion delay and skew across the hierarchy (ps, run top-route5)
+.. list-table:: Insertion delay and skew across the hierarchy (ps, run release-1.0b)
    :header-rows: 1
 
    * - Clock
@@ -312,28 +308,28 @@ the flat netlist with its parasitics (run top-route5).
      - west
      - 813.8 (1228.8 MHz)
      - 16,621
-     - 376.1 to 428.5, mean 396.8
-     - 52.4
-     - 228.8 to 264.7, mean 239.4
-     - 35.9
+     - 373.9 to 429.2, mean 395.9
+     - 55.3
+     - 228.7 to 251.9, mean 238.9
+     - 23.2
      - insertion 595 at SS, skew 100
    * - ``clk_dfe``
      - north
      - 1627.6 (614.4 MHz)
      - 7,102
-     - 369.9 to 442.6, mean 395.0
-     - 72.6
-     - 225.1 to 273.3, mean 245.5
-     - 48.3
+     - 316.2 to 372.2, mean 338.7
+     - 56.0
+     - 188.5 to 239.8, mean 205.6
+     - 51.4
      - insertion 595 at SS, skew 100
    * - ``hclk``
      - south
      - 4000 (250 MHz)
      - 735
-     - 407.9 to 419.3, mean 413.1
-     - 11.4
-     - 237.7 to 249.2, mean 242.6
-     - 11.4
+     - 356.6 to 368.7, mean 362.5
+     - 12.2
+     - 208.2 to 219.5, mean 213.3
+     - 11.2
      - skew 100
 
 The port budgets count from the clock's mean arrival at the registers, so the
@@ -344,7 +340,7 @@ from the mean over all sinks above. The budgets count from the register nearest
 this mean. The last column gives how far the port registers lie from it, which
 is the skew that your side of each interface sees within its budget.
 
-.. list-table:: Mean clock arrival at the top's registers (ps, sign-off, run top-route5)
+.. list-table:: Mean clock arrival at the top's registers (ps, sign-off, run release-1.0b)
    :header-rows: 1
 
    * - Clock
@@ -353,25 +349,25 @@ is the skew that your side of each interface sees within its budget.
      - FF
      - Port registers, largest distance from the mean
    * - ``clk_orx``
-     - 396.2
-     - 304.4
-     - 252.3
-     - 13.8 (64 registers, limit 40.7)
+     - 382.8
+     - 291.0
+     - 238.6
+     - 4.6 (64 registers, limit 40.7)
    * - ``clk_dfe``
-     - 395.7
-     - 299.4
-     - 246.0
-     - 12.7 (70 registers, limit 81.4)
+     - 338.0
+     - 251.4
+     - 205.2
+     - 17.5 (70 registers, limit 81.4)
    * - ``hclk``
-     - 413.1
-     - 306.0
-     - 242.6
-     - 4.9 (90 registers, limit 200)
+     - 362.5
+     - 268.6
+     - 213.3
+     - 5.5 (90 registers, limit 200)
    * - ``clk_scan``
-     - 397.3
-     - 300.3
-     - 246.0
-     - 25.4 (831 registers, limit 500)
+     - 342.5
+     - 254.9
+     - 207.6
+     - 49.8 (831 registers, limit 500)
 
 Port budgets
 ------------
@@ -444,10 +440,10 @@ Both modes set a hold uncertainty of 8 ps and a setup uncertainty of 25 ps on
 ``clk_orx``, 40 ps on ``clk_dfe`` and 100 ps on ``hclk`` and ``clk_scan``. Cells
 and nets are derated by 5% early and late, and the SRAM macros by 15%.
 
-In the top's sign-off of func mode (run top-route5), the worst setup path at
-SS and the worst hold path at FF both start at a port. The first is an ORx
-input (``orx_data[35]`` to its port register) with +111.4 ps of slack, and the
-second an AHB input (``ahb_haddr[5]``) with +9.6 ps.
+In the top's sign-off of func mode (run release-1.0b), the worst setup path at
+SS starts at an ORx input (``orx_data[17]`` to its port register) with
++88.7 ps of slack. The worst hold path at FF, +6.9 ps, lies inside the block
+(``u_pp_pair.macro_write[1]`` to a scan input in the capture writer).
 
 Resets
 ------
@@ -539,7 +535,7 @@ partition open, and ``scan_en`` selects the scan input of each flop. The
 repository constrains no capture mode and generates no ATPG patterns, so both
 are left to the SoC test flow.
 
-.. list-table:: Chain map (scan_chains.txt of runs chan-signoff2 and top-route5)
+.. list-table:: Chain map (scan_chains.txt of run release-1.0b)
    :header-rows: 1
 
    * - Chains
@@ -611,21 +607,21 @@ longest chains hold 3,422 flops, so one load takes 3,422 shift cycles
 The shift SDC creates one clock on all three clock ports, which assumes that
 the test clock reaches them together. Any skew that the SoC adds between the
 three ports comes out of the shift-mode hold margin of the block, which is
-+9.8 ps at FF in sign-off (run top-route5), so drive the three ports from one
++4.7 ps at FF in sign-off (run release-1.0b), so drive the three ports from one
 point with matched delay. The shift-mode removal margin of the reset ports is
-+53.0 ps at SS and +27.0 ps at FF (sign-off, run top-route5).
++58.7 ps at SS and +24.2 ps at FF (sign-off, run release-1.0b).
 
 The scan shift simulation (``make check-scan-dpdc_top``) shifted a random
 pattern through all 20 chains of the final netlists of both levels, with
 ``test_mode`` and ``scan_en`` at 1 and the reset ports high, and found no wrong
-or unknown bit (run top-route5).
+or unknown bit (run release-1.0b).
 
 Power and IR drop
 -----------------
 
 The block has one supply, ``VDD`` at 0.7 V nominal, with its ground ``VSS``.
 The power figures are averages over the sustained workload run of the
-testbench (test ``workload``, seed 1, 223.8 us in run top-route5) in func mode
+testbench (test ``workload``, seed 1, 223.8 us in run release-1.0b) in func mode
 at TT. The activity comes from a simulation of the final netlist without cell
 delays, so glitch power is left out.
 
@@ -637,19 +633,19 @@ delays, so glitch power is left out.
      - Source
    * - Top cells
      - 12.9
-     - Liberty, run top-route5
+     - Liberty, run release-1.0b
    * - 20 SRAM macros, Liberty
      - 39.0
-     - typical Liberty of the macros, run top-route5
+     - typical Liberty of the macros, run release-1.0b
    * - 20 SRAM macros, counted power
      - 26.4
      - added by sign-off, see the next table
    * - Four partitions
      - 6.8
-     - 1.708 mW each, run chan-signoff2
+     - 1.710 mW each, run release-1.0b
    * - Total
      - 85.1
-     - run top-route5
+     - run release-1.0b
 
 .. list-table:: Macro power counted for IR analysis
    :header-rows: 1
@@ -699,20 +695,20 @@ their drops add. At the 0.7 V nominal supply the limit is 21 mV.
      - Run
    * - ``dpdc_top``, mesh to cells and partition pins
      - 2% (14 mV)
-     - 1.17% (8.22 mV)
-     - 1.16% (8.15 mV)
+     - 1.16% (8.09 mV)
+     - 1.17% (8.17 mV)
      - 204 ``VDD`` and 192 ``VSS`` points under the bumps
-     - top-route5
+     - release-1.0b
    * - ``dpdc_chan``, M5 pins to cells
      - 1% (7 mV)
      - 0.29% (2.00 mV)
      - 0.25% (1.75 mV)
      - its 26 M5 pin shapes of each net
-     - chan-signoff2
+     - release-1.0b
    * - Sum
      - 3% (21 mV)
-     - 1.46%
-     - 1.41%
+     - 1.45%
+     - 1.42%
      -
      -
 
@@ -745,24 +741,15 @@ figures of this guide as follows.
 
 Sign-off of the top also times the partitions by their timing models, not
 flat, and their internal paths are signed off at their own level (setup
-+11.7 ps at SS, hold +2.2 ps at FF in shift mode, run chan-signoff2). The
++10.1 ps at SS, hold +8.0 ps at FF in shift mode, run release-1.0b). The
 project's flat timing check reads both netlists and SPEF files instead. It met
-func mode at SS, TT and FF, with a setup slack of +11.7 ps at SS and a hold
-slack of +7.5 ps at FF (run top-route5).
+both modes at SS, TT and FF, with a setup slack of +10.1 ps at SS inside the
+partitions, and hold slacks at FF of +6.9 ps in func mode and +4.7 ps in shift
+mode (run release-1.0b).
 
 Open items
 ----------
 
-The open items are kept in ``signoff/pending``.
-
-* The top of run release-1.0 misses hold in shift mode at FF by 5.9 ps from
-  ``rst_orx_n`` to ``orx_in_reset`` and by 3.4 ps to ``chan_orx_reset_n[0]``.
-  The ECO stage that should have repaired them read the port budget from
-  another reference register than sign-off. That is fixed in the flow, and the
-  top must be rebuilt from its ECO stage and signed off again, which will
-  change its views.
-* Flat timing in shift mode at FF misses by 0.9 ps on the same path (run
-  release-1.0). The crossings inside the partitions that missed in run
-  top-route5 are repaired for the spread of the top's clocks and now pass.
-* The figures of this guide come from runs top-route5 and chan-signoff2 and
-  are to be refreshed from the release run.
+Sign-off lists no open item for release 1.0 (``signoff/pending`` is empty).
+The estimates that follow from the typical-only SRAM views are described under
+SRAM views and estimates.

@@ -947,7 +947,7 @@ on its own. How much of the difference this accounts for was not measured.
 
 The top's own logic is therefore 37,421 cells at synthesis, or 33,442 without
 buffers and tie cells, which is the count of sign-off's size check (run
-top-route5) and about what placement starts from once it has removed the
+release-1.0b) and about what placement starts from once it has removed the
 synthesis buffers. This replaces the planned 15,000. Its cell area of
 4,771 um2 is 1.7 times the 2,800 um2 first assumed for the floorplan, and the
 count grows more than the area because one cell in five is an inverter. The
@@ -958,7 +958,7 @@ macros and the registers of the nine pairs), 1,503 in the reference delay line,
 is a flop with an inverting output and, unless the logic behind it takes the
 inverted value, an inverter. The ``clk_dfe`` units hold 86% of the cells of the
 hierarchical synthesis. A partition has 25,956 cells at synthesis (24,652
-without buffers and tie cells, run chan-signoff2) against the planned 24,000,
+without buffers and tie cells, run release-1.0b) against the planned 24,000,
 so the block has about 132,000 cells without buffers and tie cells rather than
 the planned 111,000.
 
@@ -1087,15 +1087,16 @@ moved to the middle of the flops that it drives before the tree is built. The
 buffer of the mean of the ``clk_orx`` tree, because in shift mode one test
 clock enters both ports (``flow/dpdc_chan/cts.tcl``). The routed partition's
 insertion at SS is 214 to 233 ps on ``clk_orx`` and 226 to 228 ps on
-``clk_dfe`` (run chan-signoff2).
+``clk_dfe`` (run release-1.0b).
 
 The top gives each partition clock a branch of its own, and takes the 20 macro
 clock pins off the clock nets before it builds the register trees. It then
 balances the partition pins to lead the top's own registers by the partition's
 insertion, 225 ps on ``clk_orx`` and 227 ps on ``clk_dfe``
 (``flow/dpdc_top/settings.tcl``), with the ``clk_orx`` pins at about 150 ps, so
-that both land near a common mean of about 400 ps (sign-off's mean arrival at
-SS is 396 ps for both, run top-route5). Each macro clock pin then gets a buffer
+that both land near a common mean of about 400 ps. On the routed top,
+sign-off's mean arrival at SS is 383 ps on ``clk_orx`` and 338 ps on
+``clk_dfe`` (run release-1.0b). Each macro clock pin then gets a buffer
 of its own beside the nearest leaf buffer of its clock's register tree, on that
 buffer's input net, so that the macro is clocked with the leaf's flops.
 ``hclk`` is delayed at its root to about the arrival of the ``clk_dfe``
@@ -1104,23 +1105,23 @@ domains becomes a hold path across the difference of their trees
 (``flow/dpdc_top/cts.tcl``). The clock tree stage fails if any clock arrives
 later than 595 ps at SS.
 
-.. list-table:: Insertion delay at SS, partitions included (run top-route5)
+.. list-table:: Insertion delay at SS, partitions included (run release-1.0b)
    :header-rows: 1
 
    * - Clock
      - Insertion
      - Skew
    * - ``clk_orx``
-     - 376.1 to 428.5 ps
-     - 52.4 ps
+     - 373.9 to 429.2 ps
+     - 55.3 ps
    * - ``clk_dfe``
-     - 369.9 to 442.6 ps
-     - 72.6 ps
+     - 316.2 to 372.2 ps
+     - 56.0 ps
    * - ``hclk``
-     - 407.9 to 419.3 ps
-     - 11.4 ps
+     - 356.6 to 368.7 ps
+     - 12.2 ps
 
-The latest arrival, 442.6 ps on ``clk_dfe``, leaves 152 ps of the 595 ps limit
+The latest arrival, 429.2 ps on ``clk_orx``, leaves 166 ps of the 595 ps limit
 for derating and corner spread.
 
 Every macro input is launched by a falling-edge flop next to the macro, which

@@ -1,29 +1,29 @@
 name,figure,value
 dpdc_chan,bench_capture_cycles,256
-dpdc_chan,cell_area_um2,4027.13
+dpdc_chan,cell_area_um2,4027.49
 dpdc_chan,core_area_um2,6724.12
 dpdc_chan,die_area_um2,6926.67
 dpdc_chan,excepted_endpoints,92
 dpdc_chan,exceptions,8
-dpdc_chan,hold_slack_ns,0.00272
+dpdc_chan,hold_slack_ns,0.007958
 dpdc_chan,max_delays_ns,0.8138
 dpdc_chan,period_ns,0.8138
-dpdc_chan,power_mw,1.70968
+dpdc_chan,power_mw,1.70979
 dpdc_chan,setup_slack_ns,0.010117
 dpdc_chan,synth_cells,25956
 dpdc_chan,timed_endpoints,16536
-dpdc_chan,wire_length_um,78085.7
+dpdc_chan,wire_length_um,78093.5
 dpdc_top,bench_capture_cycles,256
-dpdc_top,cell_area_um2,6025.83
+dpdc_top,cell_area_um2,6011.76
 dpdc_top,core_area_um2,110812
 dpdc_top,die_area_um2,113768
 dpdc_top,excepted_endpoints,842
 dpdc_top,exceptions,26
-dpdc_top,hold_slack_ns,-0.005911
+dpdc_top,hold_slack_ns,0.004667
 dpdc_top,max_delays_ns,6.4414
 dpdc_top,period_ns,0.8138
-dpdc_top,power_mw,85.2003
-dpdc_top,setup_slack_ns,0.013976
+dpdc_top,power_mw,85.1216
+dpdc_top,setup_slack_ns,0.088657
 dpdc_top,synth_cells,37421
 dpdc_top,timed_endpoints,38165
-dpdc_top,wire_length_um,375450
+dpdc_top,wire_length_um,375053

@@ -10,99 +10,93 @@ decimate the 2457.6 Msps ORx stream by four. The block is built in ASAP7 at 1228
 
 ![Top level of release 1.0: logic cells, macro and partition outlines with their pins, clock trees](runs/img/dpdc_top_final_small.png)
 
-The picture shows the top of run release-1.0 (`make pictures`): logic cells in blue, the SRAMs and
+The picture shows the top of run release-1.0b (`make pictures`): logic cells in blue, the SRAMs and
 partitions by outline with their signal pins, and the `clk_dfe`, `clk_orx` and `hclk` trees to their
 leaf buffers.
 
-Release 1.0 is not signed off. Run release-1.0 rebuilt both levels from an empty build with
-`make signoff` on the flow of commit 889be7d. The partition `dpdc_chan` passed its sign-off (SIGNOFF
-PASS, figures recorded) and its release run (SIGNOFF PASS under `--release`). The top `dpdc_top`
-ended SIGNOFF FAIL on one item: shift-mode hold at FF misses by 5.9 ps on two registers that take
-the reset port `rst_orx_n` as data. The cause is found and fixed in the ECO stage (commit 7320ede),
-and that fix has not yet been through a rebuild; `signoff/pending` lists the item with its figure.
-The figures below come from the runs in the last column, described in `runs/README.rst`. The RTL is
-frozen.
+Release 1.0 is signed off. Run release-1.0b rebuilt both levels with `make signoff` on the flow of
+commit a9c1b3f. Both levels passed sign-off (SIGNOFF PASS), the top once the row of the item that the
+run closed was removed from `signoff/pending` and its sign-off was run again on the same build, and
+both passed their release runs (SIGNOFF PASS under `--release`). Every own check passed, and
+`signoff/pending` is empty. The figures below come from
+that run unless the last column names another, described in `runs/README.rst`. The RTL is frozen.
 
 | target | limit | measured | run |
 |---|---|---|---|
-| capture rate, `FIGURE capture_cycles` | at most 256 `clk_dfe` cycles | 256 | release-1.0 (bench, test=workload) |
+| capture rate, `FIGURE capture_cycles` | at most 256 `clk_dfe` cycles | 256 | release-1.0b (bench, test=workload) |
 | observed path, ORx port register to FIFO write | at most 36 `clk_orx` cycles | 26 register stages | specification, chan unit test |
 | ROT_STAGES | 12 to 16, nearest 24,000 cells | 12 (25,956 cells) | chan-synth-trial |
-| partition setup at SS, `clk_orx` | >= 0 ps | +10.1 ps | release-1.0 |
-| partition hold, every mode and corner | >= 0 ps | +2.7 ps (shift, FF) | release-1.0 |
-| top setup at SS | >= 0 ps | +14.0 ps (`orx_data[20]` to its port register) | release-1.0 |
-| top hold, every mode and corner | >= 0 ps | func +4.1 ps (FF); shift -5.9 ps (FF, `rst_orx_n` to `orx_in_reset`), met at SS and TT | release-1.0 |
-| flat timing, both levels in one session | setup and hold >= 0 ps | func met at SS, TT and FF; shift met at SS and TT; shift at FF -0.9 ps on the top's `rst_orx_n` to `orx_in_reset`, the sign-off miss above; inside the partitions the worst shift hold at FF is +6.9 ps (-0.8 ps in top-route5) | release-1.0 |
-| insertion delay, `clk_orx`, `clk_dfe`, flat | at most 595 ps | 430.9 ps (`clk_orx`, SS) | release-1.0 |
-| skew per domain, flat | within 100 ps | 53.2 ps `clk_dfe`, 54.9 ps `clk_orx`, 8.5 ps `hclk` (SS) | release-1.0 |
-| hold buffers | under 10% of cell area | 1.42% partition, 6.81% top | release-1.0 |
-| SLVT cells | at most 35% | 10.5% partition, 1.78% top | release-1.0 |
-| die area, frozen outline | at most 6,927 um2 partition, 113,768 um2 top | 6,926.7 um2 (138.672 x 49.950 um); 113,767.7 um2 (413.1 x 275.4 um) | release-1.0 |
-| utilization | 58% partition, 52% top at the start | 58.0% and 51.9% at the floorplan | release-1.0 |
-| routing layers | partition M1 to M5, top to M7 | partition M2 to M5, top M2 to M7, no rule broken at either level | release-1.0 |
-| static IR drop | 1% partition, 2% top | 0.29% partition; top 1.16% (VDD and VSS) on a 35 um bump grid | release-1.0 |
-| power, sustained workload | none | 1.71 mW a partition, 85.2 mW the top with its macros and partitions | release-1.0 |
-| DRC and LVS | clean | clean at both levels | release-1.0 |
-| coverage | 90% lines and branches | top 99.8% lines, 99.7% branches; partition 100% | release-1.0 |
-| mutants | 85% all, 70% control | top 90% and 85%; partition 93% and 85% | release-1.0 |
+| partition setup at SS, `clk_orx` | >= 0 ps | +10.1 ps | release-1.0b |
+| partition hold, every mode and corner | >= 0 ps | +8.0 ps (shift, FF) | release-1.0b |
+| top setup at SS | >= 0 ps | +88.7 ps (`orx_data[17]` to its port register) | release-1.0b |
+| top hold, every mode and corner | >= 0 ps | func +6.9 ps, shift +4.7 ps (both at FF) | release-1.0b |
+| flat timing, both levels in one session | setup and hold >= 0 ps | met in both modes at SS, TT and FF; worst setup +10.1 ps (SS, the rotator inside the partitions), worst hold +4.7 ps (shift, FF, `dfe_in_reset` to its synchronizer in the AHB slave) | release-1.0b |
+| insertion delay, `clk_orx`, `clk_dfe`, flat | at most 595 ps | 429.2 ps (`clk_orx`, SS) | release-1.0b |
+| skew per domain, flat | within 100 ps | 56.0 ps `clk_dfe`, 55.3 ps `clk_orx`, 12.2 ps `hclk` (SS) | release-1.0b |
+| hold buffers | under 10% of cell area | 1.43% partition, 6.59% top | release-1.0b |
+| SLVT cells | at most 35% | 10.4% partition, 1.78% top | release-1.0b |
+| die area, frozen outline | at most 6,927 um2 partition, 113,768 um2 top | 6,926.7 um2 (138.672 x 49.950 um); 113,767.7 um2 (413.1 x 275.4 um) | release-1.0b |
+| utilization | 58% partition, 52% top at the start | 58.0% and 51.9% at the floorplan | release-1.0 (partition), release-1.0b (top) |
+| routing layers | partition M1 to M5, top to M7 | partition M2 to M5, top M2 to M7, no rule broken at either level | release-1.0b |
+| static IR drop | 1% partition, 2% top | 0.29% partition; top 1.16% VDD and 1.17% VSS on a 35 um bump grid | release-1.0b |
+| power, sustained workload | none | 1.71 mW a partition, 85.1 mW the top with its macros and partitions | release-1.0b |
+| DRC and LVS | clean | clean at both levels | release-1.0b |
+| coverage | 90% lines and branches | top 99.8% lines, 99.7% branches; partition 100% | release-1.0b |
+| mutants | 85% all, 70% control | top 90% and 85%; partition 93% and 85% | release-1.0b |
 
 ## Release 1.0
 
-Release 1.0 is the block as chip integration receives it, and it is not signed off: the top misses
-one sign-off item, listed below. Its figures come from run release-1.0, a `make signoff` from an empty
-build on the flow of commit 889be7d, which built every hand-off view of both levels. Later commits
-change the documents, the records and pictures, and the ECO stage's reading of the constraints
-(commit 7320ede), which is the fix of the open item and has not yet been through a rebuild.
+Release 1.0 is the block as chip integration receives it. Its figures come from run release-1.0b, a
+`make signoff SIGNOFF_ARGS=--record` on commit a9c1b3f that rebuilt the partition from its ECO stage
+and the top from its floorplan on the build of run release-1.0, a `make signoff` from an empty build.
+It built every hand-off view of both levels. The top's sign-off in that run failed only because the
+row of the item that it closed was still listed. With the rows removed (commit ec3af34), the top's
+sign-off was run again on the same build and passed. Later commits change the documents, records and
+pictures only. The two hand-off folders are the content of release 1.0 for chip integration.
 
-Signed off: the partition `dpdc_chan` (SIGNOFF PASS, and SIGNOFF PASS under `--release`). Not
-signed off: the top `dpdc_top` (SIGNOFF FAIL on shift-mode hold at FF, -5.9 ps); its release run was
-not made, since a release run admits nothing open.
+Signed off: `dpdc_chan` (SIGNOFF PASS, 26 checks, and SIGNOFF PASS under `--release`, 28 checks) and
+`dpdc_top` (SIGNOFF PASS, 28 checks, and SIGNOFF PASS under `--release`, 30 checks). Open: nothing
+that sign-off or the own checks judge. The notes below list what stays an estimate.
 
 Tools used: OpenROAD 26Q2 with OpenSTA 3.1.0, OpenROAD-flow-scripts as installed in `$FLOW_HOME` with
 its ASAP7 platform, Yosys 0.69 with `read_slang`, Verilator 5.046, Icarus Verilog 13.0, KLayout
 0.30.8, Python 3.11 with NumPy, and `signoff` 1.6d.
 
-To rebuild every result from the checkout, run `make signoff THREADS=4 ROUTE_THREADS=8
-SIGNOFF_ARGS=--record` in a fresh clone (about five and a half hours on fifteen cores, most of it the
-top's routing and its ECO), then `signoff run signoff/dpdc_chan.toml --release` and
-`signoff run signoff/dpdc_top.toml --release` from the project's root. The hand-off views land in
-`build/handoff/dpdc_chan/` and `build/handoff/dpdc_top/`, and `doc/integration.rst` says how to use
-them. `make pictures` draws the layout pictures of `runs/img/`.
+To rebuild every result from the checkout, run `make signoff SIGNOFF_ARGS=--record` in a fresh clone
+(about five hours on fifteen cores, most of it the top's routing and its ECO), then
+`signoff run signoff/dpdc_chan.toml --release` and `signoff run signoff/dpdc_top.toml --release`
+from the project's root. The thread counts are pinned in the Makefile, since the router's result
+depends on them. The hand-off views land in `build/handoff/dpdc_chan/` and
+`build/handoff/dpdc_top/`, and `doc/integration.rst` says how to use them. `make pictures` draws
+the layout pictures of `runs/img/`.
 
 ## What is closed and what is open
 
 Closed: the specification, interface and review table; the RTL, frozen (see below); the
-self-checking bench (eleven runs, capture rate 256 cycles); the partition from an empty build to a
-signed-off GDS with its hand-off views and its release run; the post-route ECO stage of both levels,
-which repaired what it read as misses in both levels of release-1.0; scan through all 20 chains at gate level,
-partitions included; the four-state reset simulation; the frozen outlines, which meet the die-area
+self-checking bench (eleven runs, capture rate 256 cycles); both levels from synthesis to signed-off
+GDS with their hand-off views and release runs; the post-route ECO stage of both levels; scan through
+all 20 chains at gate level, partitions included; the four-state reset simulation; flat timing
+across the hierarchy in both modes at SS, TT and FF; the frozen outlines, which meet the die-area
 goals.
 
-Open, each listed in `signoff/pending`:
-
-- `dpdc_top:slack:hold/shift/FF`: hold in shift mode at FF misses by 5.9 ps from `rst_orx_n` to
-  `orx_in_reset` and by 3.4 ps to `chan_orx_reset_n[0]` (run release-1.0). The ECO stage had read
-  these paths 6 ps better than sign-off, because it read the SDC before the parasitics and so
-  counted the port budget from another reference register. With that fixed (commit 7320ede) it reads
-  -6.7 ps on the routed top and repairs it to +4.1 ps with three cells. The next run rebuilds both
-  levels from their ECO stage (about 2 hours) and signs the top off again.
-- `dpdc_top-flat-timing`: the own flat-timing check fails in shift mode at FF by 0.9 ps on the
-  same path, `rst_orx_n` to `orx_in_reset` (run release-1.0). The crossings inside the partitions,
-  which failed in top-route5, now pass (worst +6.9 ps), so this row closes with the sign-off item.
+Open: nothing is listed in `signoff/pending`.
 
 Also noted, and not a sign-off item:
 
+- The three SRAM macros have a typical view only, so every figure of a path, the power or the IR drop
+  that involves them is an estimate; `doc/integration.rst` says how the views are used.
+- Sign-off adds the specification's macro power for IR to each SRAM's own Liberty power, so the IR
+  and power figures count the SRAMs twice over; `doc/integration.rst` says so.
 - The top holds 37,421 synthesized cells of its own against the plan's 15,000 (33,442 without
   buffers and ties); the specification's size section gives the count of each unit and why.
 - About 200 flops per channel (the ORx input register, configuration registers and NCO) run on the
   ungated clock and toggle while the channel is idle. This costs power only and is listed in
   `doc/design_review.rst`.
-- The top's ORx port paths carry up to twelve hold buffers from the shift-mode repair, which leaves
-  setup at SS at +14.0 ps there (+111.4 ps in top-route5).
-- Sign-off adds the specification's macro power for IR to each SRAM's own Liberty power, so the IR
-  and power figures count the SRAMs twice over; `doc/integration.rst` says so.
-- The figures in `doc/integration.rst` come from runs top-route5 and chan-signoff2 and name them;
-  they were not refreshed to release-1.0.
+- The ECO stage reads the partition's input ports' hold 4 ps better than sign-off, since its
+  extraction loads the `clk_orx` port net less, and so repairs the partition's hold to 8 ps instead
+  of 4.
+- The margins are thin in places: partition setup at SS +10.1 ps (the rotator stage) and the top's
+  shift-mode hold at FF +4.7 ps. `runs/README.rst` says what sets each and what the next fix is.
 - The SDC sets no `set_max_transition -clock_path`, so no own clock-slew check is run; sign-off's
   limit of 60 ps at the registers' clock pins applies and passes.
 
@@ -132,8 +126,9 @@ Tools needed: OpenROAD and OpenROAD-flow-scripts (`$FLOW_HOME`) with the ASAP7 p
 | `make pictures` | the layout pictures of both final databases in `build/pictures/` |
 
 `build/` holds every result and is never committed. Each stage saves its database and reruns only when
-the content of its inputs changes. Runs use `THREADS=4` and `ROUTE_THREADS=8` (the routing stages)
-unless set otherwise; results repeat exactly at a fixed thread count.
+the content of its inputs changes. Runs use `THREADS=4`, `ROUTE_THREADS=8` for the partition's routing
+stages and `TOP_ROUTE_THREADS=12` for the top's, unless set otherwise; results repeat exactly at a
+fixed thread count.
 
 ## Layout of the repository
 
