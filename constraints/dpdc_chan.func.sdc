@@ -34,7 +34,7 @@ source /opt/signoff/sdc.tcl
 
 # ORx, control and configuration
 set orx_outside [at_mean_arrival clk_orx]
-set orx_inputs [get_ports {orx_data* ctl_enable ctl_start cfg_fcw* cfg_phase* rst_orx_n}]
+set orx_inputs [get_ports {orx_data* ctl_wake ctl_enable ctl_start cfg_fcw* cfg_phase* rst_orx_n}]
 set_input_delay {*}$orx_outside -min 20 $orx_inputs
 set_input_delay {*}$orx_outside -max 488 $orx_inputs
 

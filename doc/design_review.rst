@@ -5,7 +5,9 @@ The plan was reviewed against the requirements by reviewers who had no part in
 it. They worked concrete cases through it and reported each fault with the case
 that shows it. Findings 1 to 9 come from the review of the plan. Findings 10 to
 14 come from a second review of the specification. Rows 15 to 22 record changes
-and faults found since the plan was reviewed. The last column names the testbench runs
+and faults found since the plan was reviewed. Rows 23 to 25 are findings 10 to
+12 of the review of the release 1.1 plan, which adds clock gating for power.
+The last column names the testbench runs
 (``test=NAME``) that check each case, or, where no run of the testbench can see
 the fault, the flow run or check that covers it (see ``runs/README.rst``).
 
@@ -152,9 +154,11 @@ the fault, the flow run or check that covers it (see ``runs/README.rst``).
        ``clk_orx`` and toggle while the channel is idle. This costs power
        between captures and causes no functional failure.
      - low
-     - Not yet fixed.
-     - the power check of run release-1.0b, on the activity of
-       ``test=workload``
+     - Fixed in release 1.1. The input register, the configuration registers
+       and the NCO sit behind the partition's front gate, which opens on
+       ``ctl_wake``, and the ``clk_dfe`` side is gated too.
+     - the idle clock-edge check (``make check-idle``), the power check of
+       run release-1.0b and of the release 1.1 run
    * - 17
      - An AHB read of the delay line while a capture is pairing waits for pair
        255, so the bus is held for up to about 270 ``clk_dfe`` cycles (about
@@ -211,6 +215,37 @@ the fault, the flow run or check that covers it (see ``runs/README.rst``).
        to 8 ps for the reading that remains.
      - runs release-1.0 and release-1.0b, hold of both levels in shift mode
        at FF
+   * - 23
+     - With the configuration registers and the NCO behind one gate that first
+       opens on the edge that takes word 0, the registers load the new set
+       while the NCO reloads from the old one, so word *m* gets
+       ``P0 + 2m*F1`` in lane 0 and ``P0 + F0 + 2m*F1`` in lane 1 after every
+       apply, power-up and reset.
+     - high
+     - The front gate opens on ``ctl_wake``, which the top raises when the
+       scheduler's decision begins, at least two ``clk_orx`` edges (about six
+       in practice) before word 0, and holds while ``ctl_enable`` is 1.
+     - the locked testbench unchanged: ``test=loops`` (a new set before each
+       capture), the first capture of ``test=workload``, ``test=resets`` and
+       ``test=power_up``, bit-exact against the channel model
+   * - 24
+     - With both delay-line clocks stopped between captures, an AHB read of
+       the delay line returns references thousands of cycles old and out of
+       turn, while the interface promises one written 22 to 276 cycles
+       earlier.
+     - high
+     - Each register file keeps its write clock free and gates only its read
+       clock, which is open in the capture window and for each bus read.
+     - the locked testbench unchanged: ``check_delay_line`` in
+       ``test=workload`` and the delay-line collisions of ``test=loops``
+   * - 25
+     - The power baseline missed the register files' second clock pin. Each
+       ``fakeregfile_128x64`` is charged 1.345 pJ per edge on ``rclk`` and on
+       ``wclk``, so 36.4 mW of the 39.0 mW of macro power is clock and
+       2.6 mW leakage.
+     - low
+     - The baseline is corrected. Leakage is the floor that gating leaves.
+     - run power-baseline (power by instance of release-1.0b)
 
 The review also checked and found to hold the sample rates, the word layouts
 against the macro widths, the macro sizes against their LEFs, the port budgets,

@@ -184,7 +184,7 @@ The top instantiates it four times without a parameter override.
      - in
      - 1
      -
-     - clocks, ``clk_orx`` gated inside
+     - clocks, both gated inside
    * - ``rst_orx_n``, ``rst_dfe_n``
      - in
      - 1
@@ -197,12 +197,21 @@ The top instantiates it four times without a parameter override.
      - ORx words from the top's repeater register, layout as at the top. Word 0
        is the word on this port in the first cycle in which ``ctl_enable`` is
        1.
+   * - ``ctl_wake``
+     - in
+     - 1
+     - ``clk_orx``
+     - opens the front clock gate over the input register, the configuration
+       registers and the NCO. Must rise at least two cycles before
+       ``ctl_enable`` and stay 1 while ``ctl_enable`` is 1. The top raises it
+       when the scheduler's decision begins, about six cycles ahead, through
+       the same synchronizer depth as ``ctl_enable``.
    * - ``ctl_enable``
      - in
      - 1
      - ``clk_orx``
-     - opens the clock gate and starts the NCO. Synchronized at the top with
-       equal depth to all four partitions.
+     - opens the datapath clock gate and starts the NCO. Synchronized at the
+       top with equal depth to all four partitions.
    * - ``ctl_start``
      - in
      - 1

@@ -51,7 +51,7 @@ reason = "the slave serves every transfer alike, whatever its burst type and pro
 # Clock-domain crossings
 [[crossing]]
 scheme = "synchroniser"
-from = ["u_ahb_slave.apply_request", "u_ahb_slave.bridge_request", "u_config_dfe.apply_acknowledge", "u_config_dfe.orx_request", "u_orx_ingress.config_acknowledge", "u_readout.bridge_acknowledge", "u_capture_writer.abort_toggle", "u_capture_writer.done_toggle", "u_scheduler.ctl_start", "u_scheduler.rfsw_en"]
+from = ["u_ahb_slave.apply_request", "u_ahb_slave.bridge_request", "u_config_dfe.apply_acknowledge", "u_config_dfe.orx_request", "u_orx_ingress.config_acknowledge", "u_readout.bridge_acknowledge", "u_capture_writer.abort_toggle", "u_capture_writer.done_toggle", "u_scheduler.ctl_wake", "u_scheduler.ctl_start", "u_scheduler.rfsw_en"]
 reason = "request and acknowledge levels of four-phase handshakes, event toggles and the capture enable, each one bit through a two-flop synchronizer"
 
 [[crossing]]

@@ -51,6 +51,47 @@ dict for {clock pins} $sram_pins {
   puts "cts: [llength $pins] SRAM clock pins of $clock taken off the tree"
 }
 
+# Give a pin's centre in database units
+proc pin_centre {iterm} {
+  set box [$iterm getBBox]
+  return [list [expr {([$box xMin] + [$box xMax]) / 2}] [expr {([$box yMin] + [$box yMax]) / 2}]]
+}
+
+# Put each clock gate beside what it clocks
+# A macro's gate goes to the macro's clock pin, so its gated net is a short stub and the macro is
+# clocked a gate delay after the flops of its leaf. A bank's gate goes to the middle of its flops.
+set gate_count 0
+foreach inst [$block getInsts] {
+  if {![string match ICG* [[$inst getMaster] getName]]} {
+    continue
+  }
+  set sinks {}
+  set macro_pins {}
+  foreach iterm [[[$inst findITerm GCLK] getNet] getITerms] {
+    if {![$iterm isInputSignal]} {
+      continue
+    }
+    lappend sinks $iterm
+    if {[[[$iterm getInst] getMaster] isBlock]} {
+      lappend macro_pins $iterm
+    }
+  }
+  if {[llength $macro_pins]} {
+    lassign [pin_centre [lindex $macro_pins 0]] x y
+  } else {
+    set xs [lmap iterm $sinks {lindex [[$iterm getInst] getLocation] 0}]
+    set ys [lmap iterm $sinks {lindex [[$iterm getInst] getLocation] 1}]
+    set x [expr {([tcl::mathfunc::min {*}$xs] + [tcl::mathfunc::max {*}$xs]) / 2}]
+    set y [expr {([tcl::mathfunc::min {*}$ys] + [tcl::mathfunc::max {*}$ys]) / 2}]
+  }
+  $inst setLocation $x $y
+  incr gate_count
+}
+puts "cts: $gate_count clock gates moved beside their macro pins or flops"
+adopt_fenced_cells cts
+detailed_placement
+estimate_parasitics -placement
+
 # Build the register trees
 # Branch points that fall on the SRAM rows are left there for the legalizer to move a few microns.
 # The obstruction-aware builder moved them up to 150 um away instead, which put 130 ps of skew on
@@ -61,12 +102,6 @@ set_propagated_clock [all_clocks]
 adopt_fenced_cells cts
 detailed_placement
 estimate_parasitics -placement
-
-# Give a pin's centre in database units
-proc pin_centre {iterm} {
-  set box [$iterm getBBox]
-  return [list [expr {([$box xMin] + [$box xMax]) / 2}] [expr {([$box yMin] + [$box yMax]) / 2}]]
-}
 
 # Give each SRAM clock pin a leaf buffer of its own beside the nearest leaf of its clock
 # A leaf net is one that a clock buffer drives and that reaches a register's clock pin. The new buffer

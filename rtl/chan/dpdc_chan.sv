@@ -10,6 +10,7 @@ module dpdc_chan
   input  logic        rst_orx_n,
   input  logic        rst_dfe_n,
   input  logic [63:0] orx_data,
+  input  logic        ctl_wake,
   input  logic        ctl_enable,
   input  logic        ctl_start,
   input  logic [31:0] cfg_fcw,
@@ -26,6 +27,7 @@ module dpdc_chan
 
   localparam int PIPELINE = ROT_STAGES + 10;
 
+  logic front_clk;
   logic gated_clk;
   logic orx_reset_n;
   logic orx_reset;
@@ -56,10 +58,12 @@ module dpdc_chan
   dpdc_chan_gate u_gate (
     .clk         (clk_orx),
     .reset_n     (rst_orx_n),
+    .wake_in     (ctl_wake),
     .enable_in   (ctl_enable),
     .start_in    (ctl_start),
     .dfe_reset_n (dfe_reset_n),
     .test_mode   (test_mode),
+    .front_clk   (front_clk),
     .gated_clk   (gated_clk),
     .orx_reset_n (orx_reset_n),
     .orx_reset   (orx_reset),
@@ -69,9 +73,9 @@ module dpdc_chan
     .start_rise  (start_rise)
   );
 
-  // The input registers run ahead of the gate, so that the word that arrives
-  // with ctl_enable is word 0 and the configuration is current when it does.
-  always_ff @(posedge clk_orx) begin
+  // The input registers sit behind the front gate, which is open from the wake on, so the word
+  // that arrives with ctl_enable is word 0 and the configuration is current when it does.
+  always_ff @(posedge front_clk) begin
     orx_word <= orx_data;
     fcw <= cfg_fcw;
     phase <= cfg_phase;
@@ -79,7 +83,7 @@ module dpdc_chan
 
   // phase accumulator
   dpdc_chan_nco u_nco (
-    .clk        (clk_orx),
+    .clk        (front_clk),
     .enable     (enable),
     .fcw        (fcw),
     .phase      (phase),
@@ -175,6 +179,7 @@ module dpdc_chan
     .overflow_clear (start_rise),
     .read_clk       (clk_dfe),
     .read_reset     (read_reset),
+    .test_mode      (test_mode),
     .read_pop       (pop),
     .read_data      (obs_data),
     .read_valid     (obs_valid),

@@ -8,6 +8,7 @@ module dpdc_chan_fifo (
   input  logic        overflow_clear,
   input  logic        read_clk,
   input  logic        read_reset,
+  input  logic        test_mode,
   input  logic        read_pop,
   output logic [31:0] read_data,
   output logic        read_valid,
@@ -32,6 +33,8 @@ module dpdc_chan_fifo (
   logic memory_empty;
   logic load;
   logic overflow_seen;
+  logic read_open;
+  logic read_gated_clk;
 
   // write side
   sync_bus #(
@@ -83,10 +86,23 @@ module dpdc_chan_fifo (
   );
 
   assign memory_empty = read_gray == write_gray_seen;
+
+  // gate the read side
+  // The enable is exactly the condition under which a read-side register can change, so the
+  // gate removes no load. The pointer synchronizer stays on the free clock.
+  assign read_open = read_reset || !memory_empty || read_pop || (read_overflow != overflow_seen);
+
+  clock_gate u_read_gate (
+    .clk         (read_clk),
+    .enable      (read_open),
+    .test_enable (test_mode),
+    .gated_clk   (read_gated_clk)
+  );
+
   assign load = !memory_empty && (!read_valid || read_pop);
   assign read_count_next = read_count + 1'b1;
 
-  always_ff @(posedge read_clk) begin
+  always_ff @(posedge read_gated_clk) begin
     if (read_reset) begin
       read_count <= '0;
       read_gray <= '0;
@@ -101,7 +117,7 @@ module dpdc_chan_fifo (
   end
 
   // refill the head register
-  always_ff @(posedge read_clk) begin
+  always_ff @(posedge read_gated_clk) begin
     if (load) begin
       read_data <= memory[read_count[COUNT_WIDTH-2:0]];
     end
@@ -114,7 +130,7 @@ module dpdc_chan_fifo (
     .data_out (overflow_seen)
   );
 
-  always_ff @(posedge read_clk) begin
+  always_ff @(posedge read_gated_clk) begin
     if (read_reset) begin
       read_overflow <= 1'b0;
     end else begin

@@ -14,8 +14,8 @@ module dpdc_chan_nco (
 
   assign step = {fcw[30:0], 1'b0};
 
-  // These run on the ungated clock and reload the start phase while idle, so
-  // that word 0 already has its phase in the first enabled cycle.
+  // These run behind the front gate and reload the start phase until the enable, so that
+  // word 0 already has its phase in the first enabled cycle.
   always_ff @(posedge clk) begin
     if (enable) begin
       phase_even <= phase_even + step;

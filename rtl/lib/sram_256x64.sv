@@ -7,13 +7,15 @@ module sram_256x64 (
   input  logic        write_enable,
   input  logic [7:0]  address,
   input  logic [63:0] write_data,
-  output logic [63:0] read_data
+  output logic [63:0] read_data,
+  input  logic        test_mode
 );
 
   logic        chip_enable_fall;
   logic        write_enable_fall;
   logic [7:0]  address_fall;
   logic [63:0] write_data_fall;
+  logic        macro_clk;
 
   // Launch every macro input on the falling edge, which gives the macro pins half a period of hold.
   always_ff @(negedge clk) begin
@@ -26,13 +28,28 @@ module sram_256x64 (
     end
   end
 
+  // Load the address and data only for an access, so they do not toggle between accesses.
   always_ff @(negedge clk) begin
-    address_fall <= address;
-    write_data_fall <= write_data;
+    if (chip_enable) begin
+      address_fall <= address;
+    end
+    if (chip_enable && write_enable) begin
+      write_data_fall <= write_data;
+    end
   end
 
+  // clock the macro only in its access cycles
+  // The enable comes from the rising-edge request, a whole period ahead of the edge that it opens,
+  // which is the edge at which the macro takes the falling-edge copies.
+  clock_gate u_macro_gate (
+    .clk         (clk),
+    .enable      (chip_enable || !rst_n),
+    .test_enable (test_mode),
+    .gated_clk   (macro_clk)
+  );
+
   fakeram_256x64 u_macro (
-    .clk     (clk),
+    .clk     (macro_clk),
     .ce_in   (chip_enable_fall),
     .we_in   (write_enable_fall),
     .addr_in (address_fall),

@@ -33,7 +33,8 @@ module ahb_slave
   input  logic             orx_in_reset,
   input  logic             dfe_in_reset,
   input  logic             done_toggle,
-  input  logic             abort_toggle
+  input  logic             abort_toggle,
+  input  logic             test_mode
 );
 
   typedef enum logic [2:0] {
@@ -87,6 +88,18 @@ module ahb_slave
   logic             access_legal;
   logic             local_write;
   logic [31:0]      local_word;
+  logic             local_response;
+  logic             bridge_response;
+  logic             apply_load;
+  logic             access_clk;
+  logic             response_clk;
+  logic             bridge_clk;
+  logic [3:0]       fcw_clk;
+  logic [3:0]       phase_offset_clk;
+  logic             settle_clk;
+  logic             loop_delay_clk;
+  logic             tap_latency_clk;
+  logic             apply_clk;
 
   // synchronize the other domains
   sync_bit u_sync_bridge (
@@ -131,10 +144,24 @@ module ahb_slave
   always_ff @(posedge clk) begin
     if (accept) begin
       access_write <= ahb_hwrite;
-      access_address <= ahb_haddr;
       access_size <= ahb_hsize;
     end
     write_data <= ahb_hwdata;
+  end
+
+  // Each gate below is also open during reset and in test mode. Every gated bank keeps its load
+  // condition, so neither a reset nor test mode changes what it holds.
+  clock_gate u_access_gate (
+    .clk         (clk),
+    .enable      (accept || !rst_n),
+    .test_enable (test_mode),
+    .gated_clk   (access_clk)
+  );
+
+  always_ff @(posedge access_clk) begin
+    if (accept) begin
+      access_address <= ahb_haddr;
+    end
   end
 
   // decode the data phase
@@ -192,7 +219,6 @@ module ahb_slave
       phase <= PHASE_IDLE;
       ahb_hreadyout <= 1'b1;
       ahb_hresp <= 1'b0;
-      ahb_hrdata <= '0;
       bridge_request <= 1'b0;
     end else begin
       case (phase)
@@ -203,7 +229,6 @@ module ahb_slave
           end else if (region_local) begin
             phase <= PHASE_DONE;
             ahb_hreadyout <= 1'b1;
-            ahb_hrdata <= access_write ? 32'd0 : local_word;
           end else if (dfe_reset_seen) begin
             phase <= PHASE_ERROR_FIRST;
             ahb_hresp <= 1'b1;
@@ -236,7 +261,6 @@ module ahb_slave
           end else if (bridge_seen) begin
             phase <= PHASE_DONE;
             ahb_hreadyout <= 1'b1;
-            ahb_hrdata <= bridge_read_data;
             bridge_request <= 1'b0;
           end
         end
@@ -254,10 +278,43 @@ module ahb_slave
     end
   end
 
+  // read data, loaded where the response completes
+  assign local_response = (phase == PHASE_DECODE) && access_legal && region_local;
+  assign bridge_response = (phase == PHASE_BRIDGE_WAIT) && !dfe_reset_seen && bridge_seen && !bridge_error;
+
+  clock_gate u_response_gate (
+    .clk         (clk),
+    .enable      (local_response || bridge_response || !rst_n),
+    .test_enable (test_mode),
+    .gated_clk   (response_clk)
+  );
+
+  always_ff @(posedge response_clk) begin
+    if (!rst_n) begin
+      ahb_hrdata <= '0;
+    end else if (local_response) begin
+      ahb_hrdata <= access_write ? 32'd0 : local_word;
+    end else if (bridge_response) begin
+      ahb_hrdata <= bridge_read_data;
+    end
+  end
+
   // The bridge fields are held from the request until the next access.
   always_ff @(posedge clk) begin
     if (phase == PHASE_BRIDGE_START) begin
       bridge_write <= access_write;
+    end
+  end
+
+  clock_gate u_bridge_gate (
+    .clk         (clk),
+    .enable      ((phase == PHASE_BRIDGE_START) || !rst_n),
+    .test_enable (test_mode),
+    .gated_clk   (bridge_clk)
+  );
+
+  always_ff @(posedge bridge_clk) begin
+    if (phase == PHASE_BRIDGE_START) begin
       bridge_address <= access_address[16:2];
       bridge_write_data <= write_data[17:0];
     end
@@ -268,43 +325,111 @@ module ahb_slave
 
   always_ff @(posedge clk) begin
     if (!rst_n) begin
-      fcw <= '0;
-      phase_offset <= '0;
-      settle <= SETTLE_DEFAULT;
-      loop_delay <= LOOP_DELAY_DEFAULT;
-      tap_latency <= TAP_LATENCY_DEFAULT;
       irq_enable <= '0;
-    end else if (local_write) begin
-      case (local_index)
-        6'd3: irq_enable <= write_data[1:0];
-        6'd4: fcw[0] <= write_data;
-        6'd5: fcw[1] <= write_data;
-        6'd6: fcw[2] <= write_data;
-        6'd7: fcw[3] <= write_data;
-        6'd8: phase_offset[0] <= write_data;
-        6'd9: phase_offset[1] <= write_data;
-        6'd10: phase_offset[2] <= write_data;
-        6'd11: phase_offset[3] <= write_data;
-        6'd12: settle <= write_data[15:0];
-        6'd13: loop_delay <= write_data[7:0];
-        6'd14: tap_latency <= write_data[7:0];
-        default: ;
-      endcase
+    end else if (local_write && (local_index == 6'd3)) begin
+      irq_enable <= write_data[1:0];
+    end
+  end
+
+  // gate each channel word
+  for (genvar k = 0; k < 4; k++) begin : g_word
+    clock_gate u_fcw_gate (
+      .clk         (clk),
+      .enable      ((local_write && (local_index == 6'(4 + k))) || !rst_n),
+      .test_enable (test_mode),
+      .gated_clk   (fcw_clk[k])
+    );
+
+    always_ff @(posedge fcw_clk[k]) begin
+      if (!rst_n) begin
+        fcw[k] <= '0;
+      end else if (local_write && (local_index == 6'(4 + k))) begin
+        fcw[k] <= write_data;
+      end
+    end
+
+    clock_gate u_phase_offset_gate (
+      .clk         (clk),
+      .enable      ((local_write && (local_index == 6'(8 + k))) || !rst_n),
+      .test_enable (test_mode),
+      .gated_clk   (phase_offset_clk[k])
+    );
+
+    always_ff @(posedge phase_offset_clk[k]) begin
+      if (!rst_n) begin
+        phase_offset[k] <= '0;
+      end else if (local_write && (local_index == 6'(8 + k))) begin
+        phase_offset[k] <= write_data;
+      end
+    end
+  end
+
+  // loop settings
+  clock_gate u_settle_gate (
+    .clk         (clk),
+    .enable      ((local_write && (local_index == 6'd12)) || !rst_n),
+    .test_enable (test_mode),
+    .gated_clk   (settle_clk)
+  );
+
+  always_ff @(posedge settle_clk) begin
+    if (!rst_n) begin
+      settle <= SETTLE_DEFAULT;
+    end else if (local_write && (local_index == 6'd12)) begin
+      settle <= write_data[15:0];
+    end
+  end
+
+  clock_gate u_loop_delay_gate (
+    .clk         (clk),
+    .enable      ((local_write && (local_index == 6'd13)) || !rst_n),
+    .test_enable (test_mode),
+    .gated_clk   (loop_delay_clk)
+  );
+
+  always_ff @(posedge loop_delay_clk) begin
+    if (!rst_n) begin
+      loop_delay <= LOOP_DELAY_DEFAULT;
+    end else if (local_write && (local_index == 6'd13)) begin
+      loop_delay <= write_data[7:0];
+    end
+  end
+
+  clock_gate u_tap_latency_gate (
+    .clk         (clk),
+    .enable      ((local_write && (local_index == 6'd14)) || !rst_n),
+    .test_enable (test_mode),
+    .gated_clk   (tap_latency_clk)
+  );
+
+  always_ff @(posedge tap_latency_clk) begin
+    if (!rst_n) begin
+      tap_latency <= TAP_LATENCY_DEFAULT;
+    end else if (local_write && (local_index == 6'd14)) begin
+      tap_latency <= write_data[7:0];
     end
   end
 
   // Apply copies the live set and queues a transfer. Reset ends elsewhere queue a resend of the applied copy,
   // and the reset value queues one for the end of this domain's own reset.
   assign apply_pending = (transfer != TRANSFER_IDLE) || resend_pending;
+  assign apply_load = local_write && (local_index == 6'd0) && write_data[0] && !apply_pending;
 
-  always_ff @(posedge clk) begin
+  clock_gate u_apply_gate (
+    .clk         (clk),
+    .enable      (apply_load || !rst_n),
+    .test_enable (test_mode),
+    .gated_clk   (apply_clk)
+  );
+
+  always_ff @(posedge apply_clk) begin
     if (!rst_n) begin
       applied_fcw <= '0;
       applied_phase <= '0;
       applied_settle <= SETTLE_DEFAULT;
       applied_loop_delay <= LOOP_DELAY_DEFAULT;
       applied_tap_latency <= TAP_LATENCY_DEFAULT;
-    end else if (local_write && (local_index == 6'd0) && write_data[0] && !apply_pending) begin
+    end else if (apply_load) begin
       applied_fcw <= fcw;
       applied_phase <= phase_offset;
       applied_settle <= settle;
@@ -344,7 +469,7 @@ module ahb_slave
           end
         end
       endcase
-      if (local_write && (local_index == 6'd0) && write_data[0] && !apply_pending) begin
+      if (apply_load) begin
         resend_pending <= 1'b1;
       end
       if ((orx_reset_before && !orx_reset_seen) || (dfe_reset_before && !dfe_reset_seen)) begin

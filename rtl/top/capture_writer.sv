@@ -40,7 +40,8 @@ module capture_writer
   input  logic              status_clear,
   input  logic [2:0]        status_clear_mask,
   output logic              done_toggle,
-  output logic              abort_toggle
+  output logic              abort_toggle,
+  input  logic              test_mode
 );
 
   typedef enum logic [2:0] {
@@ -78,6 +79,12 @@ module capture_writer
   logic             abort_taken;
   logic [15:0]      chain_set;
   logic [1:0]       pingpong_set;
+  logic             capture_start;
+  logic             write_clk;
+  logic             capture_stamp_clk;
+  logic             pair_count_clk;
+  logic [15:0]      stamp_clk;
+  logic [1:0]       pingpong_stamp_clk;
 
   // register the channel outputs
   always_ff @(posedge clk) begin
@@ -114,6 +121,8 @@ module capture_writer
     logic [2:0]       occupancy_next;
     logic [9:0]       committed;
     logic [1:0]       slot;
+    logic             append;
+    logic [2:0]       queue_clk;
 
     assign consumed[c] = pop_late[c] && valid_held[c] && (state == WRITER_PAIRS);
     assign stored[c] = (occupancy != 2'd0);
@@ -126,15 +135,53 @@ module capture_writer
                             && ((occupancy_next + 3'(pop_middle[c]) + 3'(obs_pop[c])) < 3'(QUEUE_DEPTH))
                             && (committed < 10'(PAIR_COUNT));
     assign slot = occupancy_next[1:0] - 2'd1;
+    assign append = consumed[c] && !(dequeue && !stored[c]);
+
+    // The queue has no reset, and its gates are also open during reset and in test mode.
+    // Each entry keeps its load condition, so a reset leaves it as it was.
+    clock_gate u_queue_gate0 (
+      .clk         (clk),
+      .enable      (dequeue || (append && (slot == 2'd0)) || !rst_n),
+      .test_enable (test_mode),
+      .gated_clk   (queue_clk[0])
+    );
+
+    clock_gate u_queue_gate1 (
+      .clk         (clk),
+      .enable      (dequeue || (append && (slot == 2'd1)) || !rst_n),
+      .test_enable (test_mode),
+      .gated_clk   (queue_clk[1])
+    );
+
+    clock_gate u_queue_gate2 (
+      .clk         (clk),
+      .enable      ((append && (slot == 2'd2)) || !rst_n),
+      .test_enable (test_mode),
+      .gated_clk   (queue_clk[2])
+    );
 
     // shift on a pair, append a word that was not taken at once
-    always_ff @(posedge clk) begin
+    always_ff @(posedge queue_clk[0]) begin
       if (dequeue) begin
         queue[0] <= queue[1];
+      end
+      if (append && (slot == 2'd0)) begin
+        queue[0] <= data_held[c];
+      end
+    end
+
+    always_ff @(posedge queue_clk[1]) begin
+      if (dequeue) begin
         queue[1] <= queue[2];
       end
-      if (consumed[c] && !(dequeue && !stored[c])) begin
-        queue[slot] <= data_held[c];
+      if (append && (slot == 2'd1)) begin
+        queue[1] <= data_held[c];
+      end
+    end
+
+    always_ff @(posedge queue_clk[2]) begin
+      if (append && (slot == 2'd2)) begin
+        queue[2] <= data_held[c];
       end
     end
 
@@ -171,7 +218,16 @@ module capture_writer
     end
   end
 
-  always_ff @(posedge clk) begin
+  // These banks have no reset either, so they keep their load condition through a reset
+  // that opens the gate.
+  clock_gate u_write_gate (
+    .clk         (clk),
+    .enable      (dequeue || !rst_n),
+    .test_enable (test_mode),
+    .gated_clk   (write_clk)
+  );
+
+  always_ff @(posedge write_clk) begin
     if (dequeue) begin
       write_address <= pair_count;
       write_data <= {head[1], head[0], ref_data};
@@ -194,9 +250,7 @@ module capture_writer
       capture_end <= 1'b0;
       capture_chain <= 4'd0;
       capture_pingpong <= 1'b0;
-      capture_stamp <= '0;
       prefill_count <= '0;
-      pair_count <= '0;
       flush_count <= '0;
       drain_count <= '0;
     end else begin
@@ -207,9 +261,7 @@ module capture_writer
             state <= WRITER_PREFILL;
             capture_chain <= chain;
             capture_pingpong <= pingpong_full[0];
-            capture_stamp <= stamp;
             prefill_count <= '0;
-            pair_count <= '0;
           end
         end
         WRITER_PREFILL: begin
@@ -232,9 +284,6 @@ module capture_writer
             state <= WRITER_FLUSH;
             flush_count <= '0;
           end
-          if (dequeue) begin
-            pair_count <= pair_count + 8'd1;
-          end
         end
         WRITER_FLUSH: begin
           flush_count <= flush_count + 2'd1;
@@ -253,6 +302,41 @@ module capture_writer
           end
         end
       endcase
+    end
+  end
+
+  // capture stamp and pair count, which hold between captures
+  assign capture_start = (state == WRITER_IDLE) && start_fire;
+
+  clock_gate u_capture_stamp_gate (
+    .clk         (clk),
+    .enable      (capture_start || !rst_n),
+    .test_enable (test_mode),
+    .gated_clk   (capture_stamp_clk)
+  );
+
+  always_ff @(posedge capture_stamp_clk) begin
+    if (!rst_n) begin
+      capture_stamp <= '0;
+    end else if (capture_start) begin
+      capture_stamp <= stamp;
+    end
+  end
+
+  clock_gate u_pair_count_gate (
+    .clk         (clk),
+    .enable      (capture_start || dequeue || !rst_n),
+    .test_enable (test_mode),
+    .gated_clk   (pair_count_clk)
+  );
+
+  always_ff @(posedge pair_count_clk) begin
+    if (!rst_n) begin
+      pair_count <= '0;
+    end else if (capture_start) begin
+      pair_count <= '0;
+    end else if (dequeue) begin
+      pair_count <= pair_count + 8'd1;
     end
   end
 
@@ -277,8 +361,6 @@ module capture_writer
       chain_full <= '0;
       pingpong_full <= '0;
       pingpong_chain <= '0;
-      pingpong_stamp <= '0;
-      stamp_table <= '0;
       done_toggle <= 1'b0;
     end else begin
       if (full_clear) begin
@@ -289,10 +371,44 @@ module capture_writer
         pingpong_full <= pingpong_full | pingpong_set;
       end
       if (flush_done) begin
-        stamp_table[capture_chain] <= capture_stamp;
         pingpong_chain[capture_pingpong] <= capture_chain;
-        pingpong_stamp[capture_pingpong] <= capture_stamp;
         done_toggle <= !done_toggle;
+      end
+    end
+  end
+
+  // stamp table entries
+  for (genvar k = 0; k < 16; k++) begin : g_stamp
+    clock_gate u_stamp_gate (
+      .clk         (clk),
+      .enable      ((flush_done && (capture_chain == 4'(k))) || !rst_n),
+      .test_enable (test_mode),
+      .gated_clk   (stamp_clk[k])
+    );
+
+    always_ff @(posedge stamp_clk[k]) begin
+      if (!rst_n) begin
+        stamp_table[k] <= '0;
+      end else if (flush_done && (capture_chain == 4'(k))) begin
+        stamp_table[k] <= capture_stamp;
+      end
+    end
+  end
+
+  // ping-pong stamps
+  for (genvar k = 0; k < 2; k++) begin : g_pingpong
+    clock_gate u_pingpong_stamp_gate (
+      .clk         (clk),
+      .enable      ((flush_done && (capture_pingpong == 1'(k))) || !rst_n),
+      .test_enable (test_mode),
+      .gated_clk   (pingpong_stamp_clk[k])
+    );
+
+    always_ff @(posedge pingpong_stamp_clk[k]) begin
+      if (!rst_n) begin
+        pingpong_stamp[k] <= '0;
+      end else if (flush_done && (capture_pingpong == 1'(k))) begin
+        pingpong_stamp[k] <= capture_stamp;
       end
     end
   end

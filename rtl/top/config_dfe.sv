@@ -19,7 +19,8 @@ module config_dfe
   output logic        busy,
   output logic        config_valid,
   output logic [7:0]  loop_delay,
-  output logic [17:0] wait_limit
+  output logic [17:0] wait_limit,
+  input  logic        test_mode
 );
 
   typedef enum logic [1:0] {
@@ -37,6 +38,8 @@ module config_dfe
   logic [15:0]  settle_floor;
   logic [17:0]  settle_term;
   logic [17:0]  loop_term;
+  logic         relay_start;
+  logic         shadow_clk;
 
   // synchronize both handshakes
   sync_bit u_sync_request (
@@ -52,6 +55,7 @@ module config_dfe
   );
 
   assign busy = (relay_state != RELAY_IDLE);
+  assign relay_start = (relay_state == RELAY_IDLE) && request_seen && scheduler_idle && !acknowledge_seen;
 
   // Relay the transfer to clk_orx and acknowledge hclk only after both shadows hold it. A transfer that saw a
   // reset of clk_orx or hclk, or that hclk abandoned, leaves the configuration invalid until the resend.
@@ -62,9 +66,6 @@ module config_dfe
       orx_request <= 1'b0;
       relay_clean <= 1'b0;
       config_valid <= 1'b0;
-      settle <= SETTLE_DEFAULT;
-      loop_delay <= LOOP_DELAY_DEFAULT;
-      tap_latency <= TAP_LATENCY_DEFAULT;
     end else begin
       case (relay_state)
         RELAY_IDLE: begin
@@ -73,9 +74,6 @@ module config_dfe
             orx_request <= 1'b1;
             relay_clean <= 1'b1;
             config_valid <= 1'b0;
-            settle <= applied_settle;
-            loop_delay <= applied_loop_delay;
-            tap_latency <= applied_tap_latency;
           end
         end
         RELAY_ORX_REQUEST: begin
@@ -106,6 +104,26 @@ module config_dfe
       if (orx_in_reset) begin
         config_valid <= 1'b0;
       end
+    end
+  end
+
+  // load the shadows when the relay starts
+  clock_gate u_shadow_gate (
+    .clk         (clk),
+    .enable      (relay_start || !rst_n),
+    .test_enable (test_mode),
+    .gated_clk   (shadow_clk)
+  );
+
+  always_ff @(posedge shadow_clk) begin
+    if (!rst_n) begin
+      settle <= SETTLE_DEFAULT;
+      loop_delay <= LOOP_DELAY_DEFAULT;
+      tap_latency <= TAP_LATENCY_DEFAULT;
+    end else if (relay_start) begin
+      settle <= applied_settle;
+      loop_delay <= applied_loop_delay;
+      tap_latency <= applied_tap_latency;
     end
   end
 

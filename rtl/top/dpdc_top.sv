@@ -48,6 +48,7 @@ module dpdc_top (
 
   // channels
   logic [63:0]             chan_data;
+  logic [3:0]              chan_wake;
   logic [3:0]              chan_enable;
   logic [3:0]              chan_start;
   logic [3:0][31:0]        chan_fcw;
@@ -79,12 +80,14 @@ module dpdc_top (
   logic [31:0]             count;
   logic [31:0]             stamp;
   logic [63:0]             ref_delayed;
+  logic                    ctl_wake;
   logic                    ctl_enable;
   logic                    ctl_start;
   logic                    start_fire;
   logic                    abort;
   logic                    scheduler_idle;
   logic                    capture_active;
+  logic                    reference_window;
   logic                    run;
   logic [15:0][7:0]        weight;
   logic [15:0][7:0]        age;
@@ -220,8 +223,10 @@ module dpdc_top (
     .rst_n              (orx_reset_n),
     .orx_data           (orx_data),
     .chan_data          (chan_data),
+    .capture_wake       (ctl_wake),
     .capture_enable     (ctl_enable),
     .capture_start      (ctl_start),
+    .chan_wake          (chan_wake),
     .chan_enable        (chan_enable),
     .chan_start         (chan_start),
     .config_request     (orx_config_request),
@@ -229,7 +234,8 @@ module dpdc_top (
     .applied_fcw        (applied_fcw),
     .applied_phase      (applied_phase),
     .chan_fcw           (chan_fcw),
-    .chan_phase         (chan_phase)
+    .chan_phase         (chan_phase),
+    .test_mode          (test_mode)
   );
 
   // capture channels
@@ -239,6 +245,7 @@ module dpdc_top (
     .rst_orx_n    (chan_orx_reset_n[0]),
     .rst_dfe_n    (chan_dfe_reset_n[0]),
     .orx_data     (chan_data),
+    .ctl_wake     (chan_wake[0]),
     .ctl_enable   (chan_enable[0]),
     .ctl_start    (chan_start[0]),
     .cfg_fcw      (chan_fcw[0]),
@@ -259,6 +266,7 @@ module dpdc_top (
     .rst_orx_n    (chan_orx_reset_n[1]),
     .rst_dfe_n    (chan_dfe_reset_n[1]),
     .orx_data     (chan_data),
+    .ctl_wake     (chan_wake[1]),
     .ctl_enable   (chan_enable[1]),
     .ctl_start    (chan_start[1]),
     .cfg_fcw      (chan_fcw[1]),
@@ -279,6 +287,7 @@ module dpdc_top (
     .rst_orx_n    (chan_orx_reset_n[2]),
     .rst_dfe_n    (chan_dfe_reset_n[2]),
     .orx_data     (chan_data),
+    .ctl_wake     (chan_wake[2]),
     .ctl_enable   (chan_enable[2]),
     .ctl_start    (chan_start[2]),
     .cfg_fcw      (chan_fcw[2]),
@@ -299,6 +308,7 @@ module dpdc_top (
     .rst_orx_n    (chan_orx_reset_n[3]),
     .rst_dfe_n    (chan_dfe_reset_n[3]),
     .orx_data     (chan_data),
+    .ctl_wake     (chan_wake[3]),
     .ctl_enable   (chan_enable[3]),
     .ctl_start    (chan_start[3]),
     .cfg_fcw      (chan_fcw[3]),
@@ -330,7 +340,8 @@ module dpdc_top (
     .rst_n      (dfe_reset_n),
     .frame_sync (frame_sync),
     .count      (count),
-    .stamp      (stamp)
+    .stamp      (stamp),
+    .test_mode  (test_mode)
   );
 
   // configuration relay
@@ -351,7 +362,8 @@ module dpdc_top (
     .busy                (apply_busy),
     .config_valid        (config_valid),
     .loop_delay          (loop_delay),
-    .wait_limit          (wait_limit)
+    .wait_limit          (wait_limit),
+    .test_mode           (test_mode)
   );
 
   // scheduler
@@ -379,21 +391,27 @@ module dpdc_top (
     .dfe_tap_sel    (dfe_tap_sel),
     .rfsw_sel       (rfsw_sel),
     .rfsw_en        (rfsw_en),
+    .ctl_wake       (ctl_wake),
     .ctl_enable     (ctl_enable),
     .ctl_start      (ctl_start),
     .start_fire     (start_fire),
     .abort          (abort),
     .scheduler_idle (scheduler_idle),
-    .capture_active (capture_active)
+    .capture_active (capture_active),
+    .test_mode      (test_mode)
   );
 
   // reference delay line
+  // References are read from the switch until the writer has taken the last pair.
+  assign reference_window = capture_active || !writer_idle;
+
   ref_delay u_ref_delay (
     .clk                 (clk_dfe),
     .rst_n               (dfe_reset_n),
     .ref_in              (ref_data),
     .loop_delay          (loop_delay),
     .pair_phase          (pair_phase),
+    .reference_window    (reference_window),
     .ref_out             (ref_delayed),
     .read_request        (delay_read_request),
     .read_entry          (delay_read_entry),
@@ -405,7 +423,8 @@ module dpdc_top (
     .macro_read          (delay_read),
     .macro_read_address  (delay_read_address),
     .macro_read_data0    (delay_macro_read_data[0]),
-    .macro_read_data1    (delay_macro_read_data[1])
+    .macro_read_data1    (delay_macro_read_data[1]),
+    .test_mode           (test_mode)
   );
 
   rf_128x64 u_dly0 (
@@ -416,7 +435,8 @@ module dpdc_top (
     .write_data    (delay_write_data),
     .read_enable   (delay_read[0]),
     .read_address  (delay_read_address),
-    .read_data     (delay_macro_read_data[0])
+    .read_data     (delay_macro_read_data[0]),
+    .test_mode     (test_mode)
   );
 
   rf_128x64 u_dly1 (
@@ -427,7 +447,8 @@ module dpdc_top (
     .write_data    (delay_write_data),
     .read_enable   (delay_read[1]),
     .read_address  (delay_read_address),
-    .read_data     (delay_macro_read_data[1])
+    .read_data     (delay_macro_read_data[1]),
+    .test_mode     (test_mode)
   );
 
   // capture writer
@@ -469,7 +490,8 @@ module dpdc_top (
     .status_clear      (status_clear),
     .status_clear_mask (status_clear_mask),
     .done_toggle       (done_toggle),
-    .abort_toggle      (abort_toggle)
+    .abort_toggle      (abort_toggle),
+    .test_mode         (test_mode)
   );
 
   // buffer pair ports
@@ -492,7 +514,8 @@ module dpdc_top (
     .macro_data       (buffer_data[0]),
     .macro_read_data0 (buffer_read_data[0]),
     .macro_read_data1 (buffer_read_data[1]),
-    .read_data        (pair_read_data[0])
+    .read_data        (pair_read_data[0]),
+    .test_mode        (test_mode)
   );
 
   macro_pair #(
@@ -514,7 +537,8 @@ module dpdc_top (
     .macro_data       (buffer_data[1]),
     .macro_read_data0 (buffer_read_data[2]),
     .macro_read_data1 (buffer_read_data[3]),
-    .read_data        (pair_read_data[1])
+    .read_data        (pair_read_data[1]),
+    .test_mode        (test_mode)
   );
 
   macro_pair #(
@@ -536,7 +560,8 @@ module dpdc_top (
     .macro_data       (buffer_data[2]),
     .macro_read_data0 (buffer_read_data[4]),
     .macro_read_data1 (buffer_read_data[5]),
-    .read_data        (pair_read_data[2])
+    .read_data        (pair_read_data[2]),
+    .test_mode        (test_mode)
   );
 
   macro_pair #(
@@ -558,7 +583,8 @@ module dpdc_top (
     .macro_data       (buffer_data[3]),
     .macro_read_data0 (buffer_read_data[6]),
     .macro_read_data1 (buffer_read_data[7]),
-    .read_data        (pair_read_data[3])
+    .read_data        (pair_read_data[3]),
+    .test_mode        (test_mode)
   );
 
   macro_pair #(
@@ -580,7 +606,8 @@ module dpdc_top (
     .macro_data       (buffer_data[4]),
     .macro_read_data0 (buffer_read_data[8]),
     .macro_read_data1 (buffer_read_data[9]),
-    .read_data        (pair_read_data[4])
+    .read_data        (pair_read_data[4]),
+    .test_mode        (test_mode)
   );
 
   macro_pair #(
@@ -602,7 +629,8 @@ module dpdc_top (
     .macro_data       (buffer_data[5]),
     .macro_read_data0 (buffer_read_data[10]),
     .macro_read_data1 (buffer_read_data[11]),
-    .read_data        (pair_read_data[5])
+    .read_data        (pair_read_data[5]),
+    .test_mode        (test_mode)
   );
 
   macro_pair #(
@@ -624,7 +652,8 @@ module dpdc_top (
     .macro_data       (buffer_data[6]),
     .macro_read_data0 (buffer_read_data[12]),
     .macro_read_data1 (buffer_read_data[13]),
-    .read_data        (pair_read_data[6])
+    .read_data        (pair_read_data[6]),
+    .test_mode        (test_mode)
   );
 
   macro_pair #(
@@ -646,7 +675,8 @@ module dpdc_top (
     .macro_data       (buffer_data[7]),
     .macro_read_data0 (buffer_read_data[14]),
     .macro_read_data1 (buffer_read_data[15]),
-    .read_data        (pair_read_data[7])
+    .read_data        (pair_read_data[7]),
+    .test_mode        (test_mode)
   );
 
   // chain buffers
@@ -657,7 +687,8 @@ module dpdc_top (
     .write_enable (buffer_write[0][0]),
     .address      (buffer_address[0][0]),
     .write_data   (buffer_data[0]),
-    .read_data    (buffer_read_data[0])
+    .read_data    (buffer_read_data[0]),
+    .test_mode    (test_mode)
   );
 
   sram_256x128 u_buf1 (
@@ -667,7 +698,8 @@ module dpdc_top (
     .write_enable (buffer_write[0][1]),
     .address      (buffer_address[0][1]),
     .write_data   (buffer_data[0]),
-    .read_data    (buffer_read_data[1])
+    .read_data    (buffer_read_data[1]),
+    .test_mode    (test_mode)
   );
 
   sram_256x128 u_buf2 (
@@ -677,7 +709,8 @@ module dpdc_top (
     .write_enable (buffer_write[1][0]),
     .address      (buffer_address[1][0]),
     .write_data   (buffer_data[1]),
-    .read_data    (buffer_read_data[2])
+    .read_data    (buffer_read_data[2]),
+    .test_mode    (test_mode)
   );
 
   sram_256x128 u_buf3 (
@@ -687,7 +720,8 @@ module dpdc_top (
     .write_enable (buffer_write[1][1]),
     .address      (buffer_address[1][1]),
     .write_data   (buffer_data[1]),
-    .read_data    (buffer_read_data[3])
+    .read_data    (buffer_read_data[3]),
+    .test_mode    (test_mode)
   );
 
   sram_256x128 u_buf4 (
@@ -697,7 +731,8 @@ module dpdc_top (
     .write_enable (buffer_write[2][0]),
     .address      (buffer_address[2][0]),
     .write_data   (buffer_data[2]),
-    .read_data    (buffer_read_data[4])
+    .read_data    (buffer_read_data[4]),
+    .test_mode    (test_mode)
   );
 
   sram_256x128 u_buf5 (
@@ -707,7 +742,8 @@ module dpdc_top (
     .write_enable (buffer_write[2][1]),
     .address      (buffer_address[2][1]),
     .write_data   (buffer_data[2]),
-    .read_data    (buffer_read_data[5])
+    .read_data    (buffer_read_data[5]),
+    .test_mode    (test_mode)
   );
 
   sram_256x128 u_buf6 (
@@ -717,7 +753,8 @@ module dpdc_top (
     .write_enable (buffer_write[3][0]),
     .address      (buffer_address[3][0]),
     .write_data   (buffer_data[3]),
-    .read_data    (buffer_read_data[6])
+    .read_data    (buffer_read_data[6]),
+    .test_mode    (test_mode)
   );
 
   sram_256x128 u_buf7 (
@@ -727,7 +764,8 @@ module dpdc_top (
     .write_enable (buffer_write[3][1]),
     .address      (buffer_address[3][1]),
     .write_data   (buffer_data[3]),
-    .read_data    (buffer_read_data[7])
+    .read_data    (buffer_read_data[7]),
+    .test_mode    (test_mode)
   );
 
   sram_256x128 u_buf8 (
@@ -737,7 +775,8 @@ module dpdc_top (
     .write_enable (buffer_write[4][0]),
     .address      (buffer_address[4][0]),
     .write_data   (buffer_data[4]),
-    .read_data    (buffer_read_data[8])
+    .read_data    (buffer_read_data[8]),
+    .test_mode    (test_mode)
   );
 
   sram_256x128 u_buf9 (
@@ -747,7 +786,8 @@ module dpdc_top (
     .write_enable (buffer_write[4][1]),
     .address      (buffer_address[4][1]),
     .write_data   (buffer_data[4]),
-    .read_data    (buffer_read_data[9])
+    .read_data    (buffer_read_data[9]),
+    .test_mode    (test_mode)
   );
 
   sram_256x128 u_buf10 (
@@ -757,7 +797,8 @@ module dpdc_top (
     .write_enable (buffer_write[5][0]),
     .address      (buffer_address[5][0]),
     .write_data   (buffer_data[5]),
-    .read_data    (buffer_read_data[10])
+    .read_data    (buffer_read_data[10]),
+    .test_mode    (test_mode)
   );
 
   sram_256x128 u_buf11 (
@@ -767,7 +808,8 @@ module dpdc_top (
     .write_enable (buffer_write[5][1]),
     .address      (buffer_address[5][1]),
     .write_data   (buffer_data[5]),
-    .read_data    (buffer_read_data[11])
+    .read_data    (buffer_read_data[11]),
+    .test_mode    (test_mode)
   );
 
   sram_256x128 u_buf12 (
@@ -777,7 +819,8 @@ module dpdc_top (
     .write_enable (buffer_write[6][0]),
     .address      (buffer_address[6][0]),
     .write_data   (buffer_data[6]),
-    .read_data    (buffer_read_data[12])
+    .read_data    (buffer_read_data[12]),
+    .test_mode    (test_mode)
   );
 
   sram_256x128 u_buf13 (
@@ -787,7 +830,8 @@ module dpdc_top (
     .write_enable (buffer_write[6][1]),
     .address      (buffer_address[6][1]),
     .write_data   (buffer_data[6]),
-    .read_data    (buffer_read_data[13])
+    .read_data    (buffer_read_data[13]),
+    .test_mode    (test_mode)
   );
 
   sram_256x128 u_buf14 (
@@ -797,7 +841,8 @@ module dpdc_top (
     .write_enable (buffer_write[7][0]),
     .address      (buffer_address[7][0]),
     .write_data   (buffer_data[7]),
-    .read_data    (buffer_read_data[14])
+    .read_data    (buffer_read_data[14]),
+    .test_mode    (test_mode)
   );
 
   sram_256x128 u_buf15 (
@@ -807,7 +852,8 @@ module dpdc_top (
     .write_enable (buffer_write[7][1]),
     .address      (buffer_address[7][1]),
     .write_data   (buffer_data[7]),
-    .read_data    (buffer_read_data[15])
+    .read_data    (buffer_read_data[15]),
+    .test_mode    (test_mode)
   );
 
   // ping-pong buffers
@@ -830,7 +876,8 @@ module dpdc_top (
     .macro_data       (pingpong_macro_data),
     .macro_read_data0 (pingpong_macro_read_data[0]),
     .macro_read_data1 (pingpong_macro_read_data[1]),
-    .read_data        (pingpong_read_data)
+    .read_data        (pingpong_read_data),
+    .test_mode        (test_mode)
   );
 
   sram_256x64 u_pp0 (
@@ -840,7 +887,8 @@ module dpdc_top (
     .write_enable (pingpong_write_enable[0]),
     .address      (pingpong_address[0]),
     .write_data   (pingpong_macro_data),
-    .read_data    (pingpong_macro_read_data[0])
+    .read_data    (pingpong_macro_read_data[0]),
+    .test_mode    (test_mode)
   );
 
   sram_256x64 u_pp1 (
@@ -850,7 +898,8 @@ module dpdc_top (
     .write_enable (pingpong_write_enable[1]),
     .address      (pingpong_address[1]),
     .write_data   (pingpong_macro_data),
-    .read_data    (pingpong_macro_read_data[1])
+    .read_data    (pingpong_macro_read_data[1]),
+    .test_mode    (test_mode)
   );
 
   // readout engine
@@ -902,7 +951,8 @@ module dpdc_top (
     .status_clear_mask    (status_clear_mask),
     .weight_write         (weight_write),
     .weight_index         (weight_index),
-    .weight_data          (weight_data)
+    .weight_data          (weight_data),
+    .test_mode            (test_mode)
   );
 
   // AHB slave
@@ -937,7 +987,8 @@ module dpdc_top (
     .orx_in_reset        (orx_in_reset),
     .dfe_in_reset        (dfe_in_reset),
     .done_toggle         (done_toggle),
-    .abort_toggle        (abort_toggle)
+    .abort_toggle        (abort_toggle),
+    .test_mode           (test_mode)
   );
 
 endmodule

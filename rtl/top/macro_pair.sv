@@ -20,7 +20,8 @@ module macro_pair #(
   output logic [WIDTH-1:0]     macro_data,
   input  logic [WIDTH-1:0]     macro_read_data0,
   input  logic [WIDTH-1:0]     macro_read_data1,
-  output logic [31:0]          read_data
+  output logic [31:0]          read_data,
+  input  logic                 test_mode
 );
 
   logic [1:0]           write_hit;
@@ -30,6 +31,9 @@ module macro_pair #(
   logic                 select_held;
   logic [LANE_BITS-1:0] lane_held;
   logic [WIDTH-1:0]     selected_word;
+  logic [1:0]           address_clk;
+  logic                 data_clk;
+  logic                 word_clk;
 
   assign write_hit = {write_valid && write_select, write_valid && !write_select};
   assign read_hit = {read_valid && read_select, read_valid && !read_select};
@@ -50,17 +54,38 @@ module macro_pair #(
   end
 
   // addresses and write data
-  always_ff @(posedge clk) begin
-    for (int m = 0; m < 2; m++) begin
+  // The gates are also open in reset and in test mode, so each bank keeps its load condition.
+  for (genvar m = 0; m < 2; m++) begin : g_address
+    clock_gate u_address_gate (
+      .clk         (clk),
+      .enable      (write_hit[m] || read_hit[m] || !rst_n),
+      .test_enable (test_mode),
+      .gated_clk   (address_clk[m])
+    );
+
+    always_ff @(posedge address_clk[m]) begin
       if (write_hit[m]) begin
         macro_address[m] <= write_address;
       end else if (read_hit[m]) begin
         macro_address[m] <= read_address;
       end
     end
+  end
+
+  clock_gate u_data_gate (
+    .clk         (clk),
+    .enable      (write_valid || !rst_n),
+    .test_enable (test_mode),
+    .gated_clk   (data_clk)
+  );
+
+  always_ff @(posedge data_clk) begin
     if (write_valid) begin
       macro_data <= write_data;
     end
+  end
+
+  always_ff @(posedge clk) begin
     if (read_valid) begin
       select_held <= read_select;
       lane_held <= read_lane;
@@ -70,7 +95,14 @@ module macro_pair #(
   // reduce the pair to one lane
   assign selected_word = select_held ? macro_read_data1 : macro_read_data0;
 
-  always_ff @(posedge clk) begin
+  clock_gate u_word_gate (
+    .clk         (clk),
+    .enable      (read_step2 || !rst_n),
+    .test_enable (test_mode),
+    .gated_clk   (word_clk)
+  );
+
+  always_ff @(posedge word_clk) begin
     if (read_step2) begin
       read_data <= selected_word[32 * lane_held +: 32];
     end

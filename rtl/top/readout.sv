@@ -48,7 +48,8 @@ module readout (
   output logic [2:0]            status_clear_mask,
   output logic                  weight_write,
   output logic [3:0]            weight_index,
-  output logic [7:0]            weight_data
+  output logic [7:0]            weight_data,
+  input  logic                  test_mode
 );
 
   typedef enum logic [2:0] {
@@ -78,6 +79,12 @@ module readout (
   logic           macro_is_pingpong;
   logic [2:0]     macro_pair_index;
   logic           delay_lane;
+  logic           access_load;
+  logic           read_load;
+  logic [31:0]    read_word;
+  logic           access_clk;
+  logic           read_data_clk;
+  logic           decode_clk;
 
   sync_bit u_sync_request (
     .clk      (clk),
@@ -155,7 +162,6 @@ module readout (
           if (access_write) begin
             state <= READOUT_ACK;
             bridge_acknowledge <= 1'b1;
-            bridge_read_data <= '0;
             full_clear <= region_register && (register_index == 6'd1);
             run_write <= region_register && (register_index == 6'd6);
             status_clear <= region_register && (register_index == 6'd7);
@@ -164,7 +170,6 @@ module readout (
             state <= READOUT_ACK;
             bridge_acknowledge <= 1'b1;
             bridge_error <= 1'b1;
-            bridge_read_data <= '0;
           end else if (region_buffer) begin
             state <= READOUT_MACRO;
             pair_read_valid <= 8'd1 << buffer_index[3:1];
@@ -172,7 +177,6 @@ module readout (
             state <= READOUT_ACK;
             bridge_acknowledge <= 1'b1;
             bridge_error <= 1'b1;
-            bridge_read_data <= '0;
           end else if (region_pingpong) begin
             state <= READOUT_MACRO;
             pingpong_read_valid <= 1'b1;
@@ -182,11 +186,9 @@ module readout (
           end else if (region_table) begin
             state <= READOUT_ACK;
             bridge_acknowledge <= 1'b1;
-            bridge_read_data <= stamp_table[access_address[5:2]];
           end else begin
             state <= READOUT_ACK;
             bridge_acknowledge <= 1'b1;
-            bridge_read_data <= register_word;
           end
         end
         READOUT_MACRO: begin
@@ -194,14 +196,12 @@ module readout (
           if (wait_count == 2'd3) begin
             state <= READOUT_ACK;
             bridge_acknowledge <= 1'b1;
-            bridge_read_data <= macro_is_pingpong ? pingpong_read_data : pair_read_data[macro_pair_index];
           end
         end
         READOUT_DELAY: begin
           if (delay_read_done) begin
             state <= READOUT_ACK;
             bridge_acknowledge <= 1'b1;
-            bridge_read_data <= delay_lane ? delay_read_data[63:32] : delay_read_data[31:0];
           end
         end
         default: begin
@@ -214,10 +214,75 @@ module readout (
     end
   end
 
+  // Pick the read word where the access is acknowledged. It follows the decisions of the state machine.
+  always_comb begin
+    read_load = 1'b0;
+    read_word = '0;
+    case (state)
+      READOUT_DECODE: begin
+        if (access_write) begin
+          read_load = 1'b1;
+        end else if (region_buffer) begin
+          read_load = buffer_busy;
+        end else if (region_pingpong) begin
+          read_load = pingpong_busy;
+        end else if (region_delay) begin
+          read_load = 1'b0;
+        end else if (region_table) begin
+          read_load = 1'b1;
+          read_word = stamp_table[access_address[5:2]];
+        end else begin
+          read_load = 1'b1;
+          read_word = register_word;
+        end
+      end
+      READOUT_MACRO: begin
+        read_load = (wait_count == 2'd3);
+        read_word = macro_is_pingpong ? pingpong_read_data : pair_read_data[macro_pair_index];
+      end
+      READOUT_DELAY: begin
+        read_load = delay_read_done;
+        read_word = delay_lane ? delay_read_data[63:32] : delay_read_data[31:0];
+      end
+      default: ;
+    endcase
+  end
+
+  // The gate is also open during reset and in test mode, and this bank has no reset.
+  // It keeps its load condition, so a reset leaves the word as it was.
+  clock_gate u_read_data_gate (
+    .clk         (clk),
+    .enable      (read_load || !rst_n),
+    .test_enable (test_mode),
+    .gated_clk   (read_data_clk)
+  );
+
+  always_ff @(posedge read_data_clk) begin
+    if (rst_n && read_load) begin
+      bridge_read_data <= read_word;
+    end
+  end
+
   // The request fields are held by hclk while the request is high, so they are sampled without a synchronizer.
+  assign access_load = (state == READOUT_IDLE) && request_seen;
+
   always_ff @(posedge clk) begin
-    if ((state == READOUT_IDLE) && request_seen) begin
+    if (access_load) begin
       access_write <= bridge_write;
+    end
+  end
+
+  // These gated banks have no reset either, so each keeps its load condition and a reset
+  // leaves it as it was.
+  clock_gate u_access_gate (
+    .clk         (clk),
+    .enable      (access_load || !rst_n),
+    .test_enable (test_mode),
+    .gated_clk   (access_clk)
+  );
+
+  always_ff @(posedge access_clk) begin
+    if (access_load) begin
       access_address <= bridge_address;
       access_data <= bridge_write_data;
     end
@@ -230,13 +295,10 @@ module readout (
       macro_pair_index <= buffer_index[3:1];
       pair_read_select <= buffer_index[0];
       pingpong_read_select <= access_address[11];
-      delay_read_entry <= access_address[10:3];
       delay_lane <= access_address[2];
       if (region_buffer) begin
-        read_address <= access_address[11:4];
         read_lane <= access_address[3:2];
       end else begin
-        read_address <= access_address[10:3];
         read_lane <= {1'b0, access_address[2]};
       end
     end
@@ -245,11 +307,30 @@ module readout (
   // register write fields
   always_ff @(posedge clk) begin
     if (state == READOUT_DECODE) begin
-      full_clear_mask <= access_data[17:0];
       run_data <= access_data[0];
       status_clear_mask <= {access_data[8], access_data[6], access_data[5]};
       weight_index <= register_index[3:0];
+    end
+  end
+
+  // gate the wide decode fields
+  clock_gate u_decode_gate (
+    .clk         (clk),
+    .enable      ((state == READOUT_DECODE) || !rst_n),
+    .test_enable (test_mode),
+    .gated_clk   (decode_clk)
+  );
+
+  always_ff @(posedge decode_clk) begin
+    if (state == READOUT_DECODE) begin
+      delay_read_entry <= access_address[10:3];
+      full_clear_mask <= access_data[17:0];
       weight_data <= access_data[7:0];
+      if (region_buffer) begin
+        read_address <= access_address[11:4];
+      end else begin
+        read_address <= access_address[10:3];
+      end
     end
   end
 

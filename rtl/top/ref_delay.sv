@@ -8,6 +8,7 @@ module ref_delay
   input  logic [63:0] ref_in,
   input  logic [7:0]  loop_delay,
   input  logic        pair_phase,
+  input  logic        reference_window,
   output logic [63:0] ref_out,
   input  logic        read_request,
   input  logic [7:0]  read_entry,
@@ -19,7 +20,8 @@ module ref_delay
   output logic [1:0]  macro_read,
   output logic [6:0]  macro_read_address,
   input  logic [63:0] macro_read_data0,
-  input  logic [63:0] macro_read_data1
+  input  logic [63:0] macro_read_data1,
+  input  logic        test_mode
 );
 
   logic [REF_STAGES-1:0][63:0] stage;
@@ -36,6 +38,10 @@ module ref_delay
   logic                        loop_zero_late;
   logic [63:0]                 bypass;
   logic [63:0]                 macro_word;
+  logic                        window_late;
+  logic                        entry_clk;
+  logic                        bus_clk;
+  logic                        reference_clk;
 
   // fixed delay that matches the observed path
   always_ff @(posedge clk) begin
@@ -67,18 +73,18 @@ module ref_delay
   always_ff @(posedge clk) begin
     if (!rst_n) begin
       read_pending <= 1'b0;
-      pending_entry <= 8'd0;
       read_pointer <= 8'd0;
       read_from_bus <= 1'b0;
       loop_zero <= 1'b0;
+      window_late <= 1'b0;
     end else begin
       if (read_request) begin
         read_pending <= 1'b1;
-        pending_entry <= read_entry;
       end else if (bus_start) begin
         read_pending <= 1'b0;
       end
       read_from_bus <= bus_start;
+      window_late <= reference_window;
       loop_zero <= (loop_delay == 8'd0);
       if (bus_start) begin
         read_pointer <= pending_entry;
@@ -88,10 +94,27 @@ module ref_delay
     end
   end
 
+  // hold the entry of a bus read
+  clock_gate u_entry_gate (
+    .clk         (clk),
+    .enable      (read_request || !rst_n),
+    .test_enable (test_mode),
+    .gated_clk   (entry_clk)
+  );
+
+  always_ff @(posedge entry_clk) begin
+    if (!rst_n) begin
+      pending_entry <= 8'd0;
+    end else if (read_request) begin
+      pending_entry <= read_entry;
+    end
+  end
+
   // A loop delay of zero would read the entry being written, which the macro leaves undefined. The bypass
-  // register serves that case with the same latency.
-  assign macro_read[0] = !read_pointer[0] && (read_from_bus || !loop_zero);
-  assign macro_read[1] = read_pointer[0] && (read_from_bus || !loop_zero);
+  // register serves that case with the same latency. References are read only inside the capture window,
+  // since nothing takes them outside it.
+  assign macro_read[0] = !read_pointer[0] && (read_from_bus || (!loop_zero && window_late));
+  assign macro_read[1] = read_pointer[0] && (read_from_bus || (!loop_zero && window_late));
   assign macro_read_address = read_pointer[7:1];
 
   // align select and bypass with the macro latency
@@ -113,14 +136,36 @@ module ref_delay
 
   assign macro_word = read_select ? macro_read_data1 : macro_read_data0;
 
-  // register the delayed reference and the bus word
-  always_ff @(posedge clk) begin
+  // register the bus word
+  // The gates are also open in reset and in test mode, so each word register keeps its load condition.
+  clock_gate u_bus_gate (
+    .clk         (clk),
+    .enable      (read_from_bus_late || !rst_n),
+    .test_enable (test_mode),
+    .gated_clk   (bus_clk)
+  );
+
+  always_ff @(posedge bus_clk) begin
     if (read_from_bus_late) begin
       read_data <= macro_word;
-    end else if (loop_zero_late) begin
-      ref_out <= bypass;
-    end else begin
-      ref_out <= macro_word;
+    end
+  end
+
+  // register the delayed reference inside the capture window, in every cycle but a bus read
+  clock_gate u_reference_gate (
+    .clk         (clk),
+    .enable      ((!read_from_bus_late && window_late) || !rst_n),
+    .test_enable (test_mode),
+    .gated_clk   (reference_clk)
+  );
+
+  always_ff @(posedge reference_clk) begin
+    if (!read_from_bus_late) begin
+      if (loop_zero_late) begin
+        ref_out <= bypass;
+      end else begin
+        ref_out <= macro_word;
+      end
     end
   end
 

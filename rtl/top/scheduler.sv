@@ -26,12 +26,14 @@ module scheduler
   output logic [3:0]       dfe_tap_sel,
   output logic [3:0]       rfsw_sel,
   output logic             rfsw_en,
+  output logic             ctl_wake,
   output logic             ctl_enable,
   output logic             ctl_start,
   output logic             start_fire,
   output logic             abort,
   output logic             scheduler_idle,
-  output logic             capture_active
+  output logic             capture_active,
+  input  logic             test_mode
 );
 
   typedef enum logic [2:0] {
@@ -68,6 +70,12 @@ module scheduler
   logic             elapsed_valid;
   logic             start_due;
   logic             abort_now;
+  logic             switch_now;
+  logic             age_update;
+  logic             key_clk;
+  logic             switch_clk;
+  logic             age_clk;
+  logic [15:0]      weight_clk;
 
   // chains that may be picked
   always_comb begin
@@ -91,7 +99,16 @@ module scheduler
   assign capture_active = (state == STATE_SETTLE) || (state == STATE_CAPTURE);
 
   // sample weight plus age in the first cycle
-  always_ff @(posedge clk) begin
+  // Every gate here is also open in reset and in test mode, so each gated bank keeps its load
+  // condition and neither changes what it holds.
+  clock_gate u_key_gate (
+    .clk         (clk),
+    .enable      (decide || !rst_n),
+    .test_enable (test_mode),
+    .gated_clk   (key_clk)
+  );
+
+  always_ff @(posedge key_clk) begin
     if (decide) begin
       for (int c = 0; c < 16; c++) begin
         key[c] <= {eligible[c], 9'(weight[c]) + 9'(age[c])};
@@ -172,6 +189,23 @@ module scheduler
 
   assign start_due = elapsed_valid && (elapsed >= 32'(wait_limit));
   assign abort_now = orx_in_reset && ((state == STATE_SETTLE) || (state == STATE_CAPTURE));
+  assign switch_now = !abort_now && (state == STATE_DECIDE) && !orx_in_reset && winner_valid && winner_eligible;
+
+  // hold the count of the switch
+  clock_gate u_switch_gate (
+    .clk         (clk),
+    .enable      (switch_now || !rst_n),
+    .test_enable (test_mode),
+    .gated_clk   (switch_clk)
+  );
+
+  always_ff @(posedge switch_clk) begin
+    if (!rst_n) begin
+      switch_count <= '0;
+    end else if (switch_now) begin
+      switch_count <= count + 32'd1;
+    end
+  end
 
   // switch, start and end
   always_ff @(posedge clk) begin
@@ -185,7 +219,7 @@ module scheduler
       start_fire <= 1'b0;
       abort <= 1'b0;
       elapsed_valid <= 1'b0;
-      switch_count <= '0;
+      ctl_wake <= 1'b0;
     end else begin
       start_fire <= 1'b0;
       abort <= 1'b0;
@@ -193,6 +227,7 @@ module scheduler
       if (abort_now) begin
         state <= STATE_DRAIN;
         rfsw_en <= 1'b0;
+        ctl_wake <= 1'b0;
         ctl_enable <= 1'b0;
         ctl_start <= 1'b0;
         abort <= 1'b1;
@@ -201,20 +236,22 @@ module scheduler
           STATE_IDLE: begin
             if (decide) begin
               state <= STATE_DECIDE;
+              ctl_wake <= 1'b1;
             end
           end
           STATE_DECIDE: begin
             if (orx_in_reset) begin
               state <= STATE_IDLE;
+              ctl_wake <= 1'b0;
             end else if (winner_valid && winner_eligible) begin
               state <= STATE_SETTLE;
               dfe_tap_sel <= winner_index;
               rfsw_sel <= winner_index;
               rfsw_en <= 1'b1;
               ctl_enable <= 1'b1;
-              switch_count <= count + 32'd1;
             end else if (winner_valid) begin
               state <= STATE_IDLE;
+              ctl_wake <= 1'b0;
             end
           end
           STATE_SETTLE: begin
@@ -228,6 +265,7 @@ module scheduler
             if (capture_end) begin
               state <= STATE_DRAIN;
               rfsw_en <= 1'b0;
+              ctl_wake <= 1'b0;
               ctl_enable <= 1'b0;
               ctl_start <= 1'b0;
             end
@@ -246,22 +284,43 @@ module scheduler
   always_ff @(posedge clk) begin
     if (!rst_n) begin
       run <= 1'b0;
-      weight <= '0;
-    end else begin
-      if (run_write) begin
-        run <= run_data;
-      end
-      if (weight_write) begin
-        weight[weight_index] <= weight_data;
+    end else if (run_write) begin
+      run <= run_data;
+    end
+  end
+
+  // gate each weight
+  for (genvar c = 0; c < 16; c++) begin : g_weight
+    clock_gate u_weight_gate (
+      .clk         (clk),
+      .enable      ((weight_write && (weight_index == 4'(c))) || !rst_n),
+      .test_enable (test_mode),
+      .gated_clk   (weight_clk[c])
+    );
+
+    always_ff @(posedge weight_clk[c]) begin
+      if (!rst_n) begin
+        weight[c] <= 8'd0;
+      end else if (weight_write && (weight_index == 4'(c))) begin
+        weight[c] <= weight_data;
       end
     end
   end
 
   // age every eligible chain that lost, clear the winner
-  always_ff @(posedge clk) begin
+  assign age_update = (state == STATE_DECIDE) && winner_valid && winner_eligible && !orx_in_reset;
+
+  clock_gate u_age_gate (
+    .clk         (clk),
+    .enable      (age_update || !rst_n),
+    .test_enable (test_mode),
+    .gated_clk   (age_clk)
+  );
+
+  always_ff @(posedge age_clk) begin
     if (!rst_n) begin
       age <= '0;
-    end else if ((state == STATE_DECIDE) && winner_valid && winner_eligible && !orx_in_reset) begin
+    end else if (age_update) begin
       for (int c = 0; c < 16; c++) begin
         if (4'(c) == winner_index) begin
           age[c] <= 8'd0;

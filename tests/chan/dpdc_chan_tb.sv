@@ -15,6 +15,7 @@ module dpdc_chan_tb;
   logic rst_orx_n = 1'b0;
   logic rst_dfe_n = 1'b0;
   logic [63:0] orx_data = '0;
+  logic ctl_wake = 1'b0;
   logic ctl_enable = 1'b0;
   logic ctl_start = 1'b0;
   logic [31:0] cfg_fcw = '0;
@@ -40,6 +41,7 @@ module dpdc_chan_tb;
     .rst_orx_n    (rst_orx_n),
     .rst_dfe_n    (rst_dfe_n),
     .orx_data     (orx_data),
+    .ctl_wake     (ctl_wake),
     .ctl_enable   (ctl_enable),
     .ctl_start    (ctl_start),
     .cfg_fcw      (cfg_fcw),
@@ -165,12 +167,14 @@ module dpdc_chan_tb;
       end
       checked_before = checked;
 
-      // set tuning while idle
+      // set tuning while idle, then wake the channel 8 cycles ahead of word 0
       @(posedge clk_orx);
       cfg_fcw <= fcw;
       cfg_phase <= phase;
       pop_mode = pops;
-      repeat (8) @(posedge clk_orx);
+      repeat (2) @(posedge clk_orx);
+      ctl_wake <= 1'b1;
+      repeat (6) @(posedge clk_orx);
 
       // feed words, word 0 with the enable
       for (int k = 0; k < words; k++) begin
@@ -180,6 +184,7 @@ module dpdc_chan_tb;
         ctl_start <= k >= start_word && k < stop_word;
       end
       @(posedge clk_orx);
+      ctl_wake <= 1'b0;
       ctl_enable <= 1'b0;
       ctl_start <= 1'b0;
       orx_data <= {$urandom, $urandom};
