@@ -67,14 +67,12 @@ endef
 define eco_stages
 build/$(1)/stamps/eco_func.sha: build/$(1)/5_route.odb FORCE
 	@scripts/stamp.sh $(1)/eco_func build/$(1)/5_route.odb flow/common/eco_extract.tcl flow/common/eco_repair.tcl \
-	  flow/$(1)/settings.tcl $(wildcard flow/$(1)/eco.tcl) \
-	  flow/common/load_corners.tcl flow/common/flow_sdc.tcl flow/common/parasitics.tcl flow/common/platform.mk \
+	  flow/$(1)/settings.tcl flow/common/flow_sdc.tcl flow/common/parasitics.tcl flow/common/platform.mk \
 	  constraints/$(1).func.sdc $(2)
 
 build/$(1)/stamps/eco_shift.sha: build/$(1)/5_3_eco_func.odb FORCE
 	@scripts/stamp.sh $(1)/eco_shift build/$(1)/5_3_eco_func.odb flow/common/eco_extract.tcl flow/common/eco_repair.tcl \
-	  flow/$(1)/settings.tcl $(wildcard flow/$(1)/eco.tcl) flow/common/load_corners.tcl flow/common/parasitics.tcl flow/common/platform.mk \
-	  constraints/$(1).shift.sdc $(2)
+	  flow/$(1)/settings.tcl flow/common/parasitics.tcl flow/common/platform.mk constraints/$(1).shift.sdc $(2)
 
 build/$(1)/stamps/eco_route.sha: build/$(1)/5_4_eco_shift.odb FORCE
 	@scripts/stamp.sh $(1)/eco_route build/$(1)/5_4_eco_shift.odb flow/common/eco_route.tcl \
@@ -214,8 +212,7 @@ $(foreach level,$(LEVELS),$(eval $(call cell_shares,$(level))))
 # Partition views
 # Every view comes from the routed block. The timing views come from an SDC without
 # set_driving_cell, since write_timing_model would count the driver into every arc. Each corner is
-# written in a session of its own, or every view gets the slow clock-to-output delay. ASAP7 has one
-# set of extraction rules, so the SPEF is the same at every corner.
+# written in a session of its own, or every view gets the slow clock-to-output delay.
 build/dpdc_chan/dpdc_chan.abstract.sdc: $(CHAN_SDC)
 	grep -v '^set_driving_cell' $< > $@
 
@@ -235,12 +232,19 @@ $(CHAN_HANDOFF)/dpdc_chan_$(1).lib: build/dpdc_chan/stamps/timing_model_$(1).sha
 	  | tee build/dpdc_chan/logs/timing_model_$(1).log | { $(PROGRESS); } \
 	  || { tail -20 build/dpdc_chan/logs/timing_model_$(1).log; echo "timing_model: FAILED"; exit 1; }
 	@test -s $$@ || { echo "timing_model: wrote no $$@"; exit 1; }
-
-$(CHAN_HANDOFF)/dpdc_chan_$(1).spef: build/dpdc_chan/6_final.odb
-	@mkdir -p $(CHAN_HANDOFF)
-	cp build/dpdc_chan/6_final.spef $$@
 endef
 $(foreach corner,$(TIMING_CORNERS),$(eval $(call timing_model,$(corner))))
+
+# One SPEF for every corner
+# ASAP7 has one set of extraction rules, so a level's one extraction serves every corner, and its
+# file says so in a comment line. Copies under corner names from older builds are removed, so that
+# nothing reads a stale one.
+SPEF_NOTE = // One extraction with the ASAP7 RC rules, which serve every corner ($(TIMING_CORNERS))
+
+$(CHAN_HANDOFF)/dpdc_chan.spef: build/dpdc_chan/6_final.odb
+	@mkdir -p $(CHAN_HANDOFF)
+	rm -f $(foreach corner,$(TIMING_CORNERS),$(CHAN_HANDOFF)/dpdc_chan_$(corner).spef)
+	sed '1a $(SPEF_NOTE)' build/dpdc_chan/6_final.spef > $@
 
 $(CHAN_HANDOFF)/dpdc_chan.gds: build/dpdc_chan/6_final.gds
 	@mkdir -p $(CHAN_HANDOFF)
@@ -255,7 +259,7 @@ $(CHAN_HANDOFF)/dpdc_chan.%.sdc: constraints/dpdc_chan.%.sdc
 	cp $< $@
 
 CHAN_VIEW_FILES := $(CHAN_HANDOFF)/dpdc_chan.lef $(CHAN_HANDOFF)/dpdc_chan.gds $(CHAN_HANDOFF)/dpdc_chan.v \
-  $(foreach corner,$(TIMING_CORNERS),$(CHAN_HANDOFF)/dpdc_chan_$(corner).lib $(CHAN_HANDOFF)/dpdc_chan_$(corner).spef) \
+  $(foreach corner,$(TIMING_CORNERS),$(CHAN_HANDOFF)/dpdc_chan_$(corner).lib) $(CHAN_HANDOFF)/dpdc_chan.spef \
   $(CHAN_HANDOFF)/dpdc_chan.func.sdc $(CHAN_HANDOFF)/dpdc_chan.shift.sdc $(CHAN_HANDOFF)/dpdc_chan.hold_buffers.rpt
 
 # Stage targets

@@ -10,9 +10,9 @@ CHECK_PROGRESS := grep --line-buffered -E '^[a-z_]+: ' || true
 check_views_dpdc_chan = NETLIST=build/dpdc_chan/6_final.v SPEF=build/dpdc_chan/6_final.spef
 check_views_dpdc_top = NETLIST=build/dpdc_top/6_final.v SPEF=build/dpdc_top/6_final.spef \
   PARTITIONS="$(CHECK_PARTITIONS)" PARTITION_NETLIST=$(CHECK_HANDOFF)/dpdc_chan.v \
-  PARTITION_SPEF=$(CHECK_HANDOFF)/dpdc_chan_$(1).spef
+  PARTITION_SPEF=$(CHECK_HANDOFF)/dpdc_chan.spef
 check_inputs_dpdc_chan = build/dpdc_chan/6_final.odb
-check_inputs_dpdc_top = build/dpdc_top/6_final.odb $(CHECK_HANDOFF)/dpdc_chan.v $(CHECK_HANDOFF)/dpdc_chan_$(1).spef
+check_inputs_dpdc_top = build/dpdc_top/6_final.odb $(CHECK_HANDOFF)/dpdc_chan.v $(CHECK_HANDOFF)/dpdc_chan.spef
 
 # Four-state reset simulation of the RTL
 .PHONY: check-fourstate

@@ -13,31 +13,47 @@ set mode $::env(MODE)
 # Corners of the session
 # The functional session repairs setup at SS and hold at FF. The shift session repairs hold only and
 # loads FF alone, as sign-off does: with both corners loaded, the SDC's port budgets count from the
-# register nearest the mean arrival of both corners rather than of FF, and the session read the
-# partition's shift-mode hold at FF 3.2 ps better than sign-off (+5.9 ps at worst where sign-off
-# read +2.7 ps from obs_pop, release-1.0's partition).
+# register nearest the mean arrival of both corners rather than of FF.
 if {$mode eq "shift"} {
   set eco_corners {FF}
-  set platform_dir $::env(PLATFORM_DIR)
-  set corner FF
-  define_corners FF
-  source $platform_dir/liberty_suppressions.tcl
-  set lib_dir $platform_dir/lib/NLDM
-  foreach vt $::env(VT_LIST) {
-    foreach group {AO OA SIMPLE} {
-      read_liberty -corner FF $lib_dir/asap7sc7p5t_${group}_${vt}_FF_nldm_211120.lib.gz
-    }
-    read_liberty -corner FF $lib_dir/asap7sc7p5t_INVBUF_${vt}_FF_nldm_220122.lib.gz
-    read_liberty -corner FF $lib_dir/asap7sc7p5t_SEQ_${vt}_FF_nldm_220123.lib
-  }
 } else {
   set eco_corners {SS FF}
-  source flow/common/load_corners.tcl
+}
+set corner $eco_corners
+define_corners {*}$eco_corners
+
+# Copy the sequential views without the condition on the clock gates' falling arc
+# OpenSTA passes no clock edge through an ICG whose SE is held at 1, so in shift mode, where test_mode
+# holds every SE, the gated registers drop out of the SDC's mean clock arrival. The port budgets then
+# counted from a register of the ungated tree, 4 ps later than sign-off's at FF, and the session read
+# the partition's input-port hold 4 ps better than sign-off (release-1.0b).
+set platform_dir $::env(PLATFORM_DIR)
+set lib_dir $platform_dir/lib/NLDM
+set eco_lib_dir $::env(BUILD)/eco_liberty
+file mkdir $eco_lib_dir
+source $platform_dir/liberty_suppressions.tcl
+foreach corner_name $eco_corners {
+  foreach vt $::env(VT_LIST) {
+    foreach group {AO OA SIMPLE} {
+      read_liberty -corner $corner_name $lib_dir/asap7sc7p5t_${group}_${vt}_${corner_name}_nldm_211120.lib.gz
+    }
+    read_liberty -corner $corner_name $lib_dir/asap7sc7p5t_INVBUF_${vt}_${corner_name}_nldm_220122.lib.gz
+    set seq_name asap7sc7p5t_SEQ_${vt}_${corner_name}_nldm_220123.lib
+    set file [open $lib_dir/$seq_name]
+    set text [read $file]
+    close $file
+    set gates [regsub -all {(timing_type : combinational_fall;\s*)when : "\(ENA\) \+ \(!ENA \* SE\)";} \
+      $text {\1} text]
+    if {$gates == 0} {
+      error "eco: no clock-gate condition found in $seq_name"
+    }
+    set file [open $eco_lib_dir/$seq_name w]
+    puts -nonewline $file $text
+    close $file
+    read_liberty -corner $corner_name $eco_lib_dir/$seq_name
+  }
 }
 source flow/$level/settings.tcl
-if {[file exists flow/$level/eco.tcl]} {
-  source flow/$level/eco.tcl
-}
 if {$level eq "dpdc_top"} {
   source flow/dpdc_top/fences.tcl
   # The SRAMs have a typical view only, which serves both corners.
@@ -67,8 +83,7 @@ foreach corner_name $eco_corners {
 
 # Constraints of the mode
 # In functional mode the scan enable stays free, as in the flow, so that the shift hops are timed on
-# the functional trees. In shift mode the clock gates' test enable is freed, since OpenSTA passes no
-# edge through a gate whose test enable is held.
+# the functional trees.
 # The SDC counts the port budgets from the register nearest the mean clock arrival, chosen when it is
 # read, so it is read once more after the tree is propagated and annotated. Chosen on the bare tree,
 # the reference left the stage's reading of the reset ports' shift-mode hold 10 ps above sign-off's
@@ -79,7 +94,6 @@ proc read_mode_constraints {mode} {
     uplevel #0 {source flow/common/flow_sdc.tcl}
   } elseif {$mode eq "shift"} {
     read_sdc constraints/$::design.shift.sdc
-    unset_case_analysis [get_ports test_mode]
   } else {
     error "eco: MODE must be func or shift, not '$mode'"
   }

@@ -44,9 +44,10 @@ if {[llength $to_route]} {
     -clock $min_clock_routing_layer-$max_routing_layer
   set start [clock seconds]
   # Stop after the incremental passes and one pass of repair
-  # Read back from a routed database, the router marks some 45 places on the partition that its own
-  # full run had left clean, and its later passes never clear them (11 passes in a trial), so they
-  # would run to the last pass. Sign-off's routing and DRC checks judge the result.
+  # Read back from a routed database, the router marks some 45 places on the partition and 115 at the
+  # top that its own full run had left clean, and its later passes never clear them (11 passes in a
+  # trial). Each is a clock net closer than its tree rule's 0.036 um to a rail, a wire or a buffer on
+  # M1 or M2, and no closer than the kit allows. Sign-off's routing and DRC checks judge the result.
   detailed_route -output_drc $::env(BUILD)/reports/eco_route_drc.rpt -verbose 1 \
     -droute_end_iter 3
   set violations [detailed_route_num_drvs]

@@ -31,7 +31,7 @@ build/dpdc_top/1_synth.v: build/dpdc_top/stamps/synth.sha
 	@grep -E "Chip area|cells$$" build/orfs/dpdc_top/reports/asap7/dpdc_top/base/synth_stat.txt | tail -2 | sed 's/^ */synth: /'
 
 # Layout stages
-TOP_TIMING := $(TOP_SDC) flow/common/parasitics.tcl flow/common/timing_report.tcl
+TOP_TIMING := $(TOP_SDC) flow/common/parasitics.tcl flow/common/timing_report.tcl flow/dpdc_top/enable_report.tcl
 
 $(eval $(call openroad_stage,dpdc_top,floorplan,build/dpdc_top/1_synth.v,build/dpdc_top/2_floorplan.odb,\
   flow/dpdc_top/macros.tcl flow/dpdc_top/pins.tcl flow/dpdc_top/pins.tsv flow/common/pins.tcl \
@@ -148,7 +148,7 @@ build/dpdc_top/6_final.gds: build/dpdc_top/stamps/gds.sha
 
 # Hand-off views of the top
 # The same rules as the partition's: timing views from an SDC without set_driving_cell, one corner
-# a session, and one SPEF, since ASAP7 has one set of extraction rules.
+# a session, and one SPEF for every corner.
 TOP_HANDOFF := build/handoff/dpdc_top
 
 # The views keep a hold arc on scan_in, which the functional SDC leaves unchecked, since the chip
@@ -184,12 +184,13 @@ $(TOP_HANDOFF)/dpdc_top_$(1).lib: build/dpdc_top/stamps/timing_model_$(1).sha
 	  | tee build/dpdc_top/logs/timing_model_$(1).log | { $(PROGRESS); } \
 	  || { tail -20 build/dpdc_top/logs/timing_model_$(1).log; echo "timing_model: FAILED"; exit 1; }
 	@test -s $$@ || { echo "timing_model: wrote no $$@"; exit 1; }
-
-$(TOP_HANDOFF)/dpdc_top_$(1).spef: build/dpdc_top/6_final.odb
-	@mkdir -p $(TOP_HANDOFF)
-	cp build/dpdc_top/6_final.spef $$@
 endef
 $(foreach corner,$(TIMING_CORNERS),$(eval $(call top_timing_model,$(corner))))
+
+$(TOP_HANDOFF)/dpdc_top.spef: build/dpdc_top/6_final.odb
+	@mkdir -p $(TOP_HANDOFF)
+	rm -f $(foreach corner,$(TIMING_CORNERS),$(TOP_HANDOFF)/dpdc_top_$(corner).spef)
+	sed '1a $(SPEF_NOTE)' build/dpdc_top/6_final.spef > $@
 
 $(TOP_HANDOFF)/dpdc_top.gds: build/dpdc_top/6_final.gds
 	@mkdir -p $(TOP_HANDOFF)
@@ -204,7 +205,7 @@ $(TOP_HANDOFF)/dpdc_top.%.sdc: constraints/dpdc_top.%.sdc
 	cp $< $@
 
 TOP_VIEW_FILES := $(TOP_HANDOFF)/dpdc_top.lef $(TOP_HANDOFF)/dpdc_top.gds $(TOP_HANDOFF)/dpdc_top.v \
-  $(foreach corner,$(TIMING_CORNERS),$(TOP_HANDOFF)/dpdc_top_$(corner).lib $(TOP_HANDOFF)/dpdc_top_$(corner).spef) \
+  $(foreach corner,$(TIMING_CORNERS),$(TOP_HANDOFF)/dpdc_top_$(corner).lib) $(TOP_HANDOFF)/dpdc_top.spef \
   $(TOP_HANDOFF)/dpdc_top.func.sdc $(TOP_HANDOFF)/dpdc_top.shift.sdc $(TOP_HANDOFF)/dpdc_top.hold_buffers.rpt
 
 .PHONY: views-dpdc_top views
