@@ -116,16 +116,22 @@ register captured the newest word of its filter window. The limit is 36 stages,
 which firmware's loop-delay compensation and time-stamp arithmetic assume. The
 spare stages are kept for timing.
 
-The channel's datapath runs on a clock that passes through an integrated clock
-gate (``clock_gate``). About 200 flops run on the ungated ``clk_orx`` ahead of
-it: the ORx input register, the ``cfg_fcw`` and ``cfg_phase`` registers, the
-NCO and the control input flops. The gate's enable is the registered
-``ctl_enable``, ORed with the channel's ``clk_orx`` reset and with the
+The channel's registers run behind three integrated clock gates
+(``clock_gate``), so an idle channel has no clock edge but at its control
+inputs and synchronizers. The front gate clocks the ORx input register, the
+``cfg_fcw`` and ``cfg_phase`` registers and the NCO. Its enable is the
+registered ``ctl_wake`` or ``ctl_enable``, ORed with either reset. The top
+raises ``ctl_wake`` when the scheduler's decision begins, about six ``clk_orx``
+cycles before ``ctl_enable``, so the gate is open at least two edges before the
+edge that takes word 0. The configuration registers therefore hold the applied
+set before the NCO reloads from them. The datapath gate clocks the rotators,
+the filters and the FIFO's write side, and its enable is the registered
+``ctl_enable`` ORed with the channel's ``clk_orx`` reset and with the
 ``clk_dfe`` reset as seen in ``clk_orx``, so that every gated flop sees either
-reset. ``test_mode`` also holds the gate open. The ``clk_dfe`` side of the
-channel is not gated. Because the gated pipeline keeps stale data from its
-previous enable period, an output is defined only when its whole filter window
-lies at or after word 0.
+reset. The read gate clocks the FIFO's read side (see Crossing FIFO).
+``test_mode`` holds every gate open. Because the gated pipeline keeps stale
+data from its previous enable period, an output is defined only when its whole
+filter window lies at or after word 0.
 
 Word 0 is the ``orx_data`` word at the partition port in the cycle in which
 ``ctl_enable`` is first 1 there, and word *m* is the *m*-th word after it. The
@@ -135,8 +141,9 @@ NCO
 ~~~
 
 The NCO is a 32-bit phase accumulator in units of 2^-32 turn. While
-``ctl_enable`` is 0 it reloads ``cfg_phase`` every cycle, so word 0 enters the
-rotator with phase ``cfg_phase``. From then on it adds ``2*cfg_fcw`` every
+``ctl_enable`` is 0 and the front gate is open, it reloads ``cfg_phase`` every
+cycle, so word 0 enters the rotator with phase ``cfg_phase``. While the front
+gate is shut it holds. From then on it adds ``2*cfg_fcw`` every
 cycle, modulo 2^32, and its loop closes in one ``clk_orx`` cycle. The phase of
 word *m* is ``cfg_phase + 2m*cfg_fcw`` in lane 0 and
 ``cfg_phase + (2m+1)*cfg_fcw`` in lane 1. All four channels see the enable rise
@@ -277,6 +284,13 @@ is 1, and goes on with every output while it stays 1. A write that finds the
 FIFO full is dropped and sets a flag that ``obs_overflow`` shows in ``clk_dfe``
 until the next rise of ``ctl_start``. Both pointers reset when either domain is
 in reset, each reset reaching the other side through its own synchronizer.
+
+The read side runs behind the read gate, whose enable is exactly the condition
+under which one of its registers can change: either reset, a word in the
+memory, a pop, or an overflow flag that differs from its synchronized copy.
+The gate therefore changes no function. The write pointer's synchronizer, the
+registered ``obs_pop`` and ``rst_dfe_n`` and the ``clk_orx`` reset synchronizer
+stay on the free clock.
 
 ``obs_pop`` is registered at the partition input. A pop that the top drives in
 ``clk_dfe`` cycle *t* takes the word that ``obs_data`` shows in cycle *t* + 1,
@@ -1129,6 +1143,162 @@ gives hold half a period of margin at the fast corner and still leaves about
 600 ps for setup. The macros have a typical view only, so sign-off derates them
 by 10%, and their figures are estimates. Hold buffers must stay under 10% of
 the cell area at each level.
+
+Clock gates
+-----------
+
+Every gate is an instance of ``clock_gate``, which holds an ``ICGx1`` cell,
+and synthesis infers none. Every gate is open while its domain is in reset,
+so every gated flop sees each reset, and ``test_mode`` holds every gate open
+for scan. The kit has rising-edge gates only. The enable of a gate is
+latched while its clock is low, so it must be settled at the rising edge that
+it opens, a whole period after the rising edge that launches it. A bank keeps
+its own load condition behind its gate, because the gate is also open in reset
+and in test mode, and neither may change what the bank holds.
+
+.. list-table:: Clock gates of the partition (each of the four)
+   :header-rows: 1
+
+   * - Instance
+     - Clock
+     - Enable (each ORed with the resets)
+     - Behind the gate
+     - Open
+   * - ``u_gate.u_front_gate``
+     - ``clk_orx``
+     - registered ``ctl_wake`` or ``ctl_enable``
+     - ORx input register, ``cfg_fcw`` and ``cfg_phase`` registers, NCO
+       (191 flops)
+     - from about six cycles before word 0 to the end of the enable
+   * - ``u_gate.u_clock_gate``
+     - ``clk_orx``
+     - registered ``ctl_enable``
+     - rotators, filters, FIFO write side
+     - while the channel is enabled
+   * - ``u_fifo.u_read_gate``
+     - ``clk_dfe``
+     - memory not empty, a pop, or an overflow flag to copy
+     - FIFO read pointer, head word, valid and overflow flags (43 flops)
+     - while the FIFO holds words and until the last pop
+
+.. list-table:: Clock gates of the top
+   :header-rows: 1
+
+   * - Instances
+     - Clock
+     - Enable (each ORed with the domain's reset)
+     - Behind the gate
+     - Open
+   * - ``u_buf0`` to ``u_buf15``, ``u_pp0``, ``u_pp1``: ``u_macro_gate``
+     - ``clk_dfe``
+     - the macro's rising-edge chip enable, a period ahead of its access edge
+     - the SRAM's clock pin
+     - in the macro's access cycles only
+   * - ``u_dly0``, ``u_dly1``: ``u_read_gate``
+     - ``clk_dfe``
+     - the register file's read enable
+     - ``rclk`` of the register file (``wclk`` stays free)
+     - in the capture window and for each bus read of the delay line
+   * - ``u_pair0`` to ``u_pair7``, ``u_pp_pair``: ``g_address[m].u_address_gate``,
+       ``u_data_gate``, ``u_word_gate``
+     - ``clk_dfe``
+     - an access to macro *m*, a write, the read word's load
+     - macro address registers, write data register, read word register
+     - for each access
+   * - ``u_capture_writer``: ``u_write_gate``, ``g_channel[c].u_queue_gate0`` to
+       ``u_queue_gate2``, ``u_capture_stamp_gate``, ``u_pair_count_gate``,
+       ``g_stamp[k].u_stamp_gate``, ``g_pingpong[k].u_pingpong_stamp_gate``
+     - ``clk_dfe``
+     - a dequeued pair, a queue shift or append, the start, the end of a
+       capture into chain or ping-pong buffer *k*
+     - pair registers, channel queues, stamps, the pair count, the 16
+       time-stamp table entries and the two ping-pong stamps
+     - during a capture, and for one cycle at its end
+   * - ``u_ref_delay``: ``u_reference_gate``, ``u_bus_gate``, ``u_entry_gate``
+     - ``clk_dfe``
+     - the capture window, a bus read, a read request
+     - delayed reference, bus word, bus read entry
+     - in the capture window, for each bus read of the delay line
+   * - ``u_scheduler``: ``u_key_gate``, ``u_switch_gate``, ``u_age_gate``,
+       ``g_weight[c].u_weight_gate``
+     - ``clk_dfe``
+     - a decision, the switch, the age update, a write of weight *c*
+     - sampled keys, switch count, ages, the 16 weights
+     - one cycle for each event
+   * - ``u_config_dfe.u_shadow_gate``, ``u_timestamp.u_frame_gate``,
+       ``u_readout``: ``u_access_gate``, ``u_decode_gate``, ``u_read_data_gate``
+     - ``clk_dfe``
+     - an apply, a frame sync, a bridged access, its decode, its read word
+     - configuration shadows, frame base, readout access and read registers
+     - one cycle for each event
+   * - ``u_orx_ingress.u_data_gate``
+     - ``clk_orx``
+     - the synchronized wake or enable
+     - ORx port register and repeater (128 flops)
+     - from the wake to the end of the enable
+   * - ``u_orx_ingress.u_shadow_gate``
+     - ``clk_orx``
+     - a configuration request
+     - the channels' ``cfg_fcw`` and ``cfg_phase`` shadows (256 flops)
+     - one cycle for each apply
+   * - ``u_ahb_slave``: ``u_access_gate``, ``u_response_gate``,
+       ``u_bridge_gate``, ``g_word[k].u_fcw_gate``,
+       ``g_word[k].u_phase_offset_gate``, ``u_settle_gate``,
+       ``u_loop_delay_gate``, ``u_tap_latency_gate``, ``u_apply_gate``
+     - ``hclk``
+     - an accepted transfer, a response, a bridged access, a write of the
+       register, an apply
+     - address, read data, bridge registers, the configuration registers and
+       their applied copies
+     - one cycle for each event
+
+The falling-edge macro input registers are not gated. The kit's gates pass the
+rising edge, and a gate of the inverted clock would put rising-edge flops on
+the scan chains where falling-edge flops are ordered ahead of the others.
+Their address and data registers load only for an access instead, so they do
+not toggle between accesses, and only the chip-enable and write-enable
+registers load in every cycle, because they must return to 0 after the access.
+
+Registers that still take every edge of their clock while the block is idle
+are listed below with the reason.
+
+.. list-table:: Free-running registers
+   :header-rows: 1
+
+   * - Unit
+     - Registers
+     - Reason
+   * - each partition
+     - control input flops (``ctl_wake``, ``ctl_enable``, ``ctl_start``,
+       ``rst_orx_n``, ``rst_dfe_n``, ``obs_pop``), the start edge flop, the
+       reset and pointer synchronizers
+     - they open the gates or carry the other domain's state
+   * - ``u_ref_delay``
+     - the fixed reference delay (20 x 64 flops), bypass, write pointer, read
+       pointer and flags
+     - the delay line is written in every cycle, as the interface states
+   * - ``u_timestamp``
+     - the free-running count and the stamp
+     - the count moves in every cycle and nothing zeroes it
+   * - ``u_scheduler``
+     - the reduction pipeline, the elapsed count, state and flags
+     - they follow the free-running count or load in every cycle
+   * - ``u_dfe_ingress``, ``u_capture_writer``, ``u_readout``, ``u_ahb_slave``
+     - the reference and channel input registers, state machines, handshake
+       flops, full bits and flags, and banks of fewer than 8 bits
+     - they load in every cycle or are too narrow to pay for a gate
+   * - ``u_orx_ingress``
+     - the wake, enable, start and request synchronizers and the enable and
+       start fan-out
+     - they open the gates
+   * - every unit
+     - reset synchronizers and the synchronizers of every crossing
+     - a crossing must be sampled in every cycle
+   * - macro wrappers
+     - the chip-enable and write-enable falling-edge registers, the register
+       files' ``wclk``
+     - the enables must return to 0, and the delay line is written in every
+       cycle
 
 Power
 -----

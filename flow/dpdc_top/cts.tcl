@@ -335,6 +335,8 @@ puts "cts: [expr {[llength [$block getInsts]] - $cells_before}] cells added by r
 write_clock_report $::env(BUILD)/reports/cts_clock.rpt cts
 source flow/common/timing_report.tcl
 write_timing_report $::env(BUILD)/reports/cts_timing.rpt cts
+source flow/dpdc_top/enable_report.tcl
+write_enable_report $::env(BUILD)/reports/cts_enables.rpt cts
 
 write_db $::env(OUT_DB)
 write_def $::env(BUILD)/4_cts.def

@@ -63,6 +63,8 @@ puts "global_route: [expr {$hold_after - $hold_before}] hold buffers added, $hol
 source flow/common/clock_report.tcl
 write_clock_report $::env(BUILD)/reports/global_route_clock.rpt global_route
 write_timing_report $::env(BUILD)/reports/global_route_timing.rpt global_route
+source flow/dpdc_top/enable_report.tcl
+write_enable_report $::env(BUILD)/reports/global_route_enables.rpt global_route
 
 write_db $::env(OUT_DB)
 write_def $::env(BUILD)/5_1_global_route.def

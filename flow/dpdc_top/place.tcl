@@ -27,6 +27,8 @@ estimate_parasitics -placement
 
 source flow/common/timing_report.tcl
 write_timing_report $::env(BUILD)/reports/place_timing.rpt place
+source flow/dpdc_top/enable_report.tcl
+write_enable_report $::env(BUILD)/reports/place_enables.rpt place
 
 # Write the placement for the layout picture
 write_def $::env(BUILD)/3_place.def

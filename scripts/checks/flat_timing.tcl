@@ -75,6 +75,28 @@ foreach group [lsort [sta::path_group_names]] {
     lappend failures [format "%s hold %d endpoints, WNS %.1f ps" $group $hold_fails $hold_wns]
   }
 }
+
+# Report the clock gates' enables as a class of their own
+# Their paths are inside the clock groups above and fail there too. Listed apart, they show how much
+# of the period a gate's enable keeps, since the gate sees the clock ahead of its flops.
+set enable_pins [get_pins -quiet -of_objects [get_cells -quiet -hierarchical -filter "ref_name =~ ICG*"] \
+  -filter "lib_pin_name == ENA"]
+set enable_rows {}
+if {[llength $enable_pins]} {
+  foreach side {max min} {
+    set worst ""
+    foreach path_end [find_timing_paths -path_delay $side -to $enable_pins -group_path_count 1] {
+      set slack [get_property $path_end slack]
+      if {$worst eq "" || $slack < $worst} {
+        set worst $slack
+      }
+    }
+    lappend enable_rows [expr {$worst eq "" ? "-" : [format %.1f $worst]}]
+  }
+  puts $report [format "%-12s %9s %11s %6s %9s" "gate enables" [lindex $enable_rows 0] "" "" [lindex $enable_rows 1]]
+  puts [format "%s: %d gate enables, setup WNS %s, hold WNS %s" $check [llength $enable_pins] {*}$enable_rows]
+}
+
 if {$unclocked} {
   lappend failures "$unclocked register clock pins reached by no clock"
 }
