@@ -311,7 +311,7 @@ ci-flow: build/dpdc_chan/3_1_global_place.odb
 # CI
 # The top's rules add their own targets to CI_TARGETS.
 .PHONY: ci ci-signoff ci-early-dpdc_chan
-CI_TARGETS += ci-signoff ci-flow ci-early-dpdc_chan
+CI_TARGETS += ci-signoff ci-flow ci-early-dpdc_chan check-idle
 
 ci-signoff:
 	signoff run signoff/dpdc_chan.toml --only lock,design,bench,coverage
@@ -364,7 +364,8 @@ signoff:
 -include mk/handoff.mk
 -include mk/units.mk
 -include mk/pictures.mk
+-include mk/power.mk
 
 .PHONY: own-checks
 own-checks: checks check-selftest cell-shares-dpdc_chan cell-shares-dpdc_top check-handoff-dpdc_chan \
-  check-handoff-dpdc_top check-handoff-selftest
+  check-handoff-dpdc_top check-handoff-selftest check-idle check-idle-netlist power-idle

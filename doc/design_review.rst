@@ -210,11 +210,15 @@ the fault, the flow run or check that covers it (see ``runs/README.rst``).
        6 ps better than sign-off and left -5.9 ps, and the partition's input
        ports 4 ps better.
      - medium
-     - The ECO sessions read the SDC after the parasitics, the shift session
-       loads FF alone as sign-off does, and the partition's ECO repairs hold
-       to 8 ps for the reading that remains.
-     - runs release-1.0 and release-1.0b, hold of both levels in shift mode
-       at FF
+     - The ECO sessions read the SDC after the parasitics and the shift
+       session loads FF alone, as sign-off does. The 4 ps that remained on the
+       partition came from the clock gates: with ``test_mode`` held, OpenSTA
+       passed no edge through them, so the gated registers left the mean
+       arrival. The sessions now read the gates' falling arc without its
+       condition, as sign-off does, and both levels repair hold to the same
+       4 ps margin.
+     - runs release-1.0 and release-1.0b, chan-eco-rerun, hold of both levels
+       in shift mode at FF
    * - 23
      - With the configuration registers and the NCO behind one gate that first
        opens on the edge that takes word 0, the registers load the new set

@@ -47,8 +47,9 @@ In the table, ``LEVEL`` stands for ``dpdc_top`` or ``dpdc_chan``.
    * - ``LEVEL.v``
      - Gate-level netlist of the routed level, scan chains stitched
      - Gate-level simulation, flat timing, equivalence, SoC LVS
-   * - ``LEVEL_SS.spef``, ``LEVEL_TT.spef``, ``LEVEL_FF.spef``
-     - Extracted parasitics of the routed level
+   * - ``LEVEL.spef``
+     - Extracted parasitics of the routed level, one extraction that serves
+       every corner
      - Flat timing with the netlist
    * - ``LEVEL.func.sdc``, ``LEVEL.shift.sdc``
      - Copies of the constraints of each mode from ``constraints/``
@@ -60,9 +61,8 @@ In the table, ``LEVEL`` stands for ``dpdc_top`` or ``dpdc_chan``.
 
 The corners are SS (0.63 V, 100 C), TT (0.70 V, 25 C) and FF (0.77 V, 0 C),
 and the Liberty files carry them as their nominal conditions. ASAP7 has one set
-of extraction rules, so the three SPEF files of a level are copies of one
-extraction, and the wire capacitance is the same at all three corners (55.3 pF
-at the top, run release-1.0b).
+of extraction rules, so each level has one SPEF file, which serves all three
+corners and says so in a comment line below its header.
 
 The timing models are written by ``write_timing_model`` from the func SDC with
 its ``set_driving_cell`` lines removed. Otherwise the modeled driver would be
@@ -110,8 +110,8 @@ same.
 #. Read the ASAP7 standard-cell Liberty of the corner and the typical Liberty
    of the three SRAM macros.
 #. Read ``dpdc_top.v`` and ``dpdc_chan.v``, and link ``dpdc_top``.
-#. Read ``dpdc_top_CORNER.spef``, then ``dpdc_chan_CORNER.spef`` once for each
-   partition with ``-path u_chan0`` to ``-path u_chan3``.
+#. Read ``dpdc_top.spef``, then ``dpdc_chan.spef`` once for each partition with
+   ``-path u_chan0`` to ``-path u_chan3``.
 #. Set ``clock_tree_built`` to 1, read the SDC of the mode, and propagate all
    clocks.
 

@@ -119,7 +119,7 @@ Tools needed: OpenROAD and OpenROAD-flow-scripts (`$FLOW_HOME`) with the ASAP7 p
 | `make -j4 ci` | the test command: lock, design, bench and coverage checks of both levels, mutants of the top, the partition through global placement with its constraint and supply checks, the early sign-off of both levels, and the floorplan and scan check |
 | `make place-dpdc_chan`, `make place-dpdc_top` | synthesis and placement of one level |
 | `make eco-dpdc_chan`, `make eco-dpdc_top` | the post-route ECO of one level: repair of each mode on the routed database to the level's ECO margins, then routing of the nets that it changed only |
-| `make views-dpdc_chan`, `make views-dpdc_top` | a routed level and its hand-off views (GDS, LEF, Liberty per corner, netlist, SPEF per corner, SDC of both modes, hold-buffer report) in `build/handoff/LEVEL/` |
+| `make views-dpdc_chan`, `make views-dpdc_top` | a routed level and its hand-off views (GDS, LEF, Liberty per corner, netlist, one SPEF, SDC of both modes, hold-buffer report) in `build/handoff/LEVEL/` |
 | `make own-checks` | the project's checks: four-state reset, scan shift, insertion and skew, flat timing, hold-buffer and SLVT shares, the hand-off views as an integrator loads them, and the self-test in which each check fails on a bad input |
 | `make signoff` | every level from a clean checkout to GDS, ECOs included, then `signoff` on each level and the project's own checks; `SIGNOFF_ARGS=--record` records the figures in `runs/signoff.csv`; the release run, `signoff run signoff/LEVEL.toml --release`, follows on the same build |
 | `make synth-units` | cells per unit from a synthesis that keeps the hierarchy (after `make synth-dpdc_chan synth-dpdc_top`) |
