@@ -25,6 +25,40 @@ proc unrouted_nets {block} {
   return $names
 }
 
+# List the signal nets of the router's markers that involve no clock net
+# The clock nets carry the tree's non-default rule, and their markers are that rule's doubled spacing
+# (runs/eco-markers.rst).
+proc signal_violation_nets {block file_name} {
+  set file [open $file_name]
+  set text [read $file]
+  close $file
+  set found {}
+  foreach {line sources} [regexp -all -inline {srcs: ([^\n]*)} $text] {
+    set signals {}
+    set clocked 0
+    foreach source $sources {
+      if {![regexp {^net:(.*)$} $source -> name]} {
+        continue
+      }
+      set net [$block findNet $name]
+      if {$net eq "NULL"} {
+        continue
+      }
+      if {[$net getSigType] eq "CLOCK" || [$net getNonDefaultRule] ne "NULL"} {
+        set clocked 1
+      } elseif {[$net getSigType] eq "SIGNAL"} {
+        lappend signals $net
+      }
+    }
+    if {!$clocked} {
+      foreach net $signals {
+        dict set found [$net getName] $net
+      }
+    }
+  }
+  return [dict values $found]
+}
+
 set report [open $::env(REPORT) w]
 set to_route [unrouted_nets $block]
 puts "eco_route: [llength $to_route] nets without wires"
@@ -51,6 +85,29 @@ if {[llength $to_route]} {
   detailed_route -output_drc $::env(BUILD)/reports/eco_route_drc.rpt -verbose 1 \
     -droute_end_iter 3
   set violations [detailed_route_num_drvs]
+
+  # Route again the new nets in markers that no clock rule explains
+  # A short or spacing marker between plain signal nets is a real fault, which the router leaves when
+  # it stops after its incremental passes. The nets that this stage routed still have their guides,
+  # so they lose their wires and are routed once more, around the wires that stay. A second run into
+  # the router's repair passes took ten minutes a pass on the partition and doubled its markers.
+  set nets [signal_violation_nets $block $::env(BUILD)/reports/eco_route_drc.rpt]
+  set routed_here [lmap net $nets {expr {[$net getName] in $to_route ? $net : [continue]}}]
+  puts "eco_route: [llength $nets] signal nets in markers that no clock rule explains,\
+    [llength $routed_here] of them routed here"
+  puts $report "signal nets in markers after the incremental passes: [llength $nets],\
+    [llength $routed_here] of them routed here: [lmap net $routed_here {$net getName}]"
+  if {[llength $routed_here]} {
+    foreach net $routed_here {
+      odb::dbWire_destroy [$net getWire]
+    }
+    detailed_route -output_drc $::env(BUILD)/reports/eco_route_drc.rpt -verbose 1 \
+      -droute_end_iter 3
+    set violations [detailed_route_num_drvs]
+    set nets [signal_violation_nets $block $::env(BUILD)/reports/eco_route_drc.rpt]
+    puts "eco_route: [llength $nets] signal nets in markers that no clock rule explains after rerouting"
+    puts $report "signal nets in markers after rerouting: [llength $nets]"
+  }
   set minutes [expr {([clock seconds] - $start) / 60.0}]
   puts $report [format "detailed route: %d violations left, %.1f minutes" $violations $minutes]
   puts "eco_route: $violations violations left by the router"

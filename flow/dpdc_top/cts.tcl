@@ -178,7 +178,7 @@ proc driver_name {pin_name} {
   return [get_full_name [get_cells -of_objects $driver]]
 }
 
-# Put one more delay buffer between a clock port and the head of one of its branches
+# Put one more delay buffer between a clock port and the head pins of one of its branches
 # The buffer goes beside the port, and its input pin becomes the branch's new head.
 proc delay_branch {clock head name} {
   global block dbu clock_delay_buffer
@@ -189,7 +189,96 @@ proc delay_branch {clock head name} {
   insert_buffer -buffer_cell $clock_delay_buffer -load_pins [get_pins $head] -location [list $x $y] \
     -buffer_name $name
   estimate_parasitics -placement
-  return "[driver_name $head]/A"
+  return "[driver_name [lindex $head 0]]/A"
+}
+
+# Lift each clock gate up its tree until its flops meet the other registers of its clock
+# A gate sits at a leaf of the register tree, and its flops follow through the gate and a subtree of
+# their own, 80 to 90 ps after the flops on the gate's leaf at SS. Each gate's clock pin moves to the
+# net above its buffer while that brings its flops nearer to the mean of the ungated registers.
+proc gated_sinks {gate} {
+  set sinks {}
+  set nets [list [[$gate findITerm GCLK] getNet]]
+  while {[llength $nets]} {
+    set nets [lassign $nets net]
+    foreach iterm [$net getITerms] {
+      if {![$iterm isInputSignal]} {
+        continue
+      }
+      set inst [$iterm getInst]
+      if {[string match BUF* [[$inst getMaster] getName]]} {
+        lappend nets [[$inst findITerm Y] getNet]
+      } else {
+        lappend sinks "[$inst getName]/[[$iterm getMTerm] getName]"
+      }
+    }
+  }
+  return $sinks
+}
+
+proc late_arrival {pin_name} {
+  return [sta::time_sta_ui [get_property [get_pins $pin_name] arrival_max_rise]]
+}
+
+set gates [lmap inst [$block getInsts] {
+  expr {[string match ICG* [[$inst getMaster] getName]] ? $inst : [continue]}
+}]
+set gated {}
+foreach gate $gates {
+  foreach pin_name [gated_sinks $gate] {
+    dict set gated $pin_name 1
+  }
+}
+set ungated_arrivals {}
+foreach pin [all_registers -clock_pins] {
+  set pin_name [get_full_name $pin]
+  set clocks [get_property $pin clocks]
+  if {[dict exists $gated $pin_name] || [llength $clocks] != 1} {
+    continue
+  }
+  dict lappend ungated_arrivals [get_name $clocks] [late_arrival $pin_name]
+}
+set targets {}
+dict for {clock values} $ungated_arrivals {
+  dict set targets $clock [expr {[tcl::mathop::+ {*}$values] / [llength $values]}]
+}
+set lifted 0
+foreach gate $gates {
+  set clock_pin "[$gate getName]/CLK"
+  set clocks [get_property [get_pins $clock_pin] clocks]
+  if {[llength $clocks] != 1 || ![dict exists $targets [get_name $clocks]]} {
+    continue
+  }
+  set sinks [gated_sinks $gate]
+  set sink_mean [expr {[tcl::mathop::+ {*}[lmap pin_name $sinks {late_arrival $pin_name}]] / [llength $sinks]}]
+  set late [expr {$sink_mean - [dict get $targets [get_name $clocks]]}]
+  set gate_arrival [late_arrival $clock_pin]
+  set net [[$gate findITerm CLK] getNet]
+  set best_net $net
+  set best_late $late
+  while {1} {
+    set driver [$net getFirstOutput]
+    if {$driver eq "NULL" || ![string match BUF* [[[$driver getInst] getMaster] getName]]} {
+      break
+    }
+    set input [[$driver getInst] findITerm A]
+    set net [$input getNet]
+    set gain [expr {$gate_arrival - [late_arrival "[[$driver getInst] getName]/A"]}]
+    if {abs($late - $gain) < abs($best_late)} {
+      set best_net $net
+      set best_late [expr {$late - $gain}]
+    }
+  }
+  if {$best_net ne [[$gate findITerm CLK] getNet]} {
+    [$gate findITerm CLK] disconnect
+    [$gate findITerm CLK] connect $best_net
+    incr lifted
+  }
+}
+estimate_parasitics -placement
+puts "cts: $lifted of [llength $gates] clock gates lifted toward the ungated registers' mean"
+dict for {clock target} $targets {
+  puts [format "cts: %s ungated registers at %.0f ps at SS" $clock $target]
 }
 
 # Give each partition clock a branch of its own
@@ -200,7 +289,7 @@ dict for {clock pins} $partition_pins {
   set port_net [[$block findBTerm $clock] getNet]
   foreach net_load [$port_net getITerms] {
     if {[$net_load isInputSignal]} {
-      dict set clock_root_heads $clock "[[$net_load getInst] getName]/[[$net_load getMTerm] getName]"
+      dict lappend clock_root_heads $clock "[[$net_load getInst] getName]/[[$net_load getMTerm] getName]"
     }
   }
   set xs {}
@@ -270,9 +359,10 @@ estimate_parasitics -placement
 # chain. With hclk balanced to the estimate, shift-mode removal at the hclk reset synchronizer read
 # +16.6 ps in the flow and -12.9 ps at sign-off (run top-route3), so hclk lands 30 ps ahead.
 set hclk_net [[$block findBTerm hclk] getNet]
+set hclk_head {}
 foreach net_load [$hclk_net getITerms] {
   if {[$net_load isInputSignal]} {
-    set hclk_head "[[$net_load getInst] getName]/[[$net_load getMTerm] getName]"
+    lappend hclk_head "[[$net_load getInst] getName]/[[$net_load getMTerm] getName]"
   }
 }
 set hclk_lead_ps 30

@@ -14,12 +14,11 @@ The picture shows the top of run release-1.0b (`make pictures`): logic cells in 
 partitions by outline with their signal pins, and the `clk_dfe`, `clk_orx` and `hclk` trees to their
 leaf buffers.
 
-Release 1.0 is signed off. Run release-1.0b rebuilt both levels with `make signoff` on the flow of
-commit a9c1b3f. Both levels passed sign-off (SIGNOFF PASS), the top once the row of the item that the
-run closed was removed from `signoff/pending` and its sign-off was run again on the same build, and
-both passed their release runs (SIGNOFF PASS under `--release`). Every own check passed, and
-`signoff/pending` is empty. The figures below come from
-that run unless the last column names another, described in `runs/README.rst`. The RTL is frozen.
+Release 1.1, which adds clock gating for power, is being built and is not signed off yet. Its RTL
+passes the locked testbench, the four-state run and the idle clock-edge check, and the partition is
+laid out, but the layout of both levels has not yet passed sign-off. The figures below are those of
+release 1.0 (run release-1.0b, flow of commit a9c1b3f), which stays signed off at commit 0973bac and
+is rebuilt from that commit as the section on release 1.0 says.
 
 | target | limit | measured | run |
 |---|---|---|---|
