@@ -69,8 +69,14 @@ if {[llength $to_route]} {
   # The track assigner lays out every net that has guides, and its segments of a routed net then short
   # against that net's own wires (200,000 violations on the partition), which the incremental passes,
   # skipping routed nets, never clear.
+  # The guides are kept aside, so that a net in a marker can be routed again later.
+  set saved_guides {}
   foreach net [$block getNets] {
     if {[$net getWire] ne "NULL"} {
+      foreach guide [$net getGuides] {
+        dict lappend saved_guides [$net getName] [list [$guide getLayer] [$guide getViaLayer] [$guide getBox] \
+          [$guide isCongested]]
+      }
       $net clearGuides
     }
   }
@@ -86,27 +92,34 @@ if {[llength $to_route]} {
     -droute_end_iter 3
   set violations [detailed_route_num_drvs]
 
-  # Route again the new nets in markers that no clock rule explains
-  # A short or spacing marker between plain signal nets is a real fault, which the router leaves when
-  # it stops after its incremental passes. The nets that this stage routed still have their guides,
-  # so they lose their wires and are routed once more, around the wires that stay. A second run into
-  # the router's repair passes took ten minutes a pass on the partition and doubled its markers.
+  # Route every net again where a marker between signal nets is left
+  # A short or spacing marker between plain signal nets is a real fault, which the incremental
+  # passes can leave: on the partition a new hold buffer's output pin lay under the wire of a net
+  # that kept its wires. Routing the nets of the marker once more gave the same short, and a run into
+  # the router's repair passes took ten minutes a pass. Every net then gets its guides back and loses
+  # its wires, and the router routes the whole level from its guides, as the route stage does.
   set nets [signal_violation_nets $block $::env(BUILD)/reports/eco_route_drc.rpt]
-  set routed_here [lmap net $nets {expr {[$net getName] in $to_route ? $net : [continue]}}]
-  puts "eco_route: [llength $nets] signal nets in markers that no clock rule explains,\
-    [llength $routed_here] of them routed here"
-  puts $report "signal nets in markers after the incremental passes: [llength $nets],\
-    [llength $routed_here] of them routed here: [lmap net $routed_here {$net getName}]"
-  if {[llength $routed_here]} {
-    foreach net $routed_here {
-      odb::dbWire_destroy [$net getWire]
+  puts "eco_route: [llength $nets] signal nets in markers that no clock rule explains"
+  puts $report "signal nets in markers after the incremental passes: [llength $nets]: [lmap net $nets {$net getName}]"
+  if {[llength $nets]} {
+    foreach net [$block getNets] {
+      if {[$net isSpecial] || [$net getSigType] in {POWER GROUND}} {
+        continue
+      }
+      if {![llength [$net getGuides]] && [dict exists $saved_guides [$net getName]]} {
+        foreach guide [dict get $saved_guides [$net getName]] {
+          odb::dbGuide_create $net {*}$guide
+        }
+      }
+      if {[$net getWire] ne "NULL"} {
+        odb::dbWire_destroy [$net getWire]
+      }
     }
-    detailed_route -output_drc $::env(BUILD)/reports/eco_route_drc.rpt -verbose 1 \
-      -droute_end_iter 3
+    detailed_route -output_drc $::env(BUILD)/reports/eco_route_drc.rpt -verbose 1
     set violations [detailed_route_num_drvs]
     set nets [signal_violation_nets $block $::env(BUILD)/reports/eco_route_drc.rpt]
-    puts "eco_route: [llength $nets] signal nets in markers that no clock rule explains after rerouting"
-    puts $report "signal nets in markers after rerouting: [llength $nets]"
+    puts "eco_route: the level routed again from its guides, $violations violations left"
+    puts $report "level routed again from its guides: $violations violations, [llength $nets] signal nets in markers"
   }
   set minutes [expr {([clock seconds] - $start) / 60.0}]
   puts $report [format "detailed route: %d violations left, %.1f minutes" $violations $minutes]

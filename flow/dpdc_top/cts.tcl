@@ -47,8 +47,34 @@ foreach inst [$block getInsts] {
     $iterm disconnect
   }
 }
+
+# Take the SRAM gates off the clock nets too
+# With its gates on the register tree, the tree builder clocked the SRAM gates on an early branch of
+# their own (run rel11-cts). They are hung on the register tree after it is built, as the register
+# files' write clocks are, and take the stronger ICGx3, since an ICGx1 needed 190 ps at SS to charge
+# the SRAM's clock pin.
+set gate_master [[ord::get_db] findMaster ICGx3_ASAP7_75t_R]
+foreach inst [$block getInsts] {
+  if {![string match ICG* [[$inst getMaster] getName]]} {
+    continue
+  }
+  set clock_iterm [$inst findITerm CLK]
+  set net [$clock_iterm getNet]
+  set drives_macro 0
+  foreach iterm [[[$inst findITerm GCLK] getNet] getITerms] {
+    if {[$iterm isInputSignal] && [[[$iterm getInst] getMaster] isBlock]} {
+      set drives_macro 1
+    }
+  }
+  if {!$drives_macro || $net eq "NULL" || [$net getName] ni $clock_names} {
+    continue
+  }
+  $inst swapMaster $gate_master
+  dict lappend sram_pins [$net getName] $clock_iterm
+  $clock_iterm disconnect
+}
 dict for {clock pins} $sram_pins {
-  puts "cts: [llength $pins] SRAM clock pins of $clock taken off the tree"
+  puts "cts: [llength $pins] SRAM and SRAM gate clock pins of $clock taken off the tree"
 }
 
 # Give a pin's centre in database units
@@ -192,13 +218,16 @@ proc delay_branch {clock head name} {
   return "[driver_name [lindex $head 0]]/A"
 }
 
-# Lift each clock gate up its tree until its flops meet the other registers of its clock
-# A gate sits at a leaf of the register tree, and its flops follow through the gate and a subtree of
-# their own, 80 to 90 ps after the flops on the gate's leaf at SS. Each gate's clock pin moves to the
-# net above its buffer while that brings its flops nearer to the mean of the ungated registers.
-proc gated_sinks {gate} {
+# Lift each clock gate toward the mean of its clock's ungated registers
+# The tree builder leaves each gate at a leaf of the register tree, so the gate's flops follow through
+# the gate and a subtree of their own, 80 to 90 ps after the flops of that leaf at SS (run rel11-cts).
+# Each gate's clock pin moves to the net above its driver as far as that brings the mean of its sinks
+# nearer to the ungated registers' mean. Lifting the leaf buffers as well made the spread worse, since
+# the estimate leaves out the longer wire from the buffer above.
+proc branch_sinks {head} {
+  set output [expr {[string match ICG* [[$head getMaster] getName]] ? "GCLK" : "Y"}]
   set sinks {}
-  set nets [list [[$gate findITerm GCLK] getNet]]
+  set nets [list [[$head findITerm $output] getNet]]
   while {[llength $nets]} {
     set nets [lassign $nets net]
     foreach iterm [$net getITerms] {
@@ -208,7 +237,7 @@ proc gated_sinks {gate} {
       set inst [$iterm getInst]
       if {[string match BUF* [[$inst getMaster] getName]]} {
         lappend nets [[$inst findITerm Y] getNet]
-      } else {
+      } elseif {![string match ICG* [[$inst getMaster] getName]]} {
         lappend sinks "[$inst getName]/[[$iterm getMTerm] getName]"
       }
     }
@@ -216,16 +245,26 @@ proc gated_sinks {gate} {
   return $sinks
 }
 
+# Give a pin's late arrival at SS in ps, or nothing for a pin that no clock reaches
 proc late_arrival {pin_name} {
-  return [sta::time_sta_ui [get_property [get_pins $pin_name] arrival_max_rise]]
+  set arrival [get_property [get_pins $pin_name] arrival_max_rise]
+  return [expr {[string is double -strict $arrival] && abs($arrival) < 1e5 ? $arrival : ""}]
 }
 
+proc mean {values} {
+  set values [lsearch -all -inline -not -exact $values ""]
+  return [expr {[llength $values] ? [tcl::mathop::+ {*}$values] / double([llength $values]) : ""}]
+}
+
+# Find the gates
 set gates [lmap inst [$block getInsts] {
   expr {[string match ICG* [[$inst getMaster] getName]] ? $inst : [continue]}
 }]
+
+# Take the mean of each clock's ungated registers
 set gated {}
 foreach gate $gates {
-  foreach pin_name [gated_sinks $gate] {
+  foreach pin_name [branch_sinks $gate] {
     dict set gated $pin_name 1
   }
 }
@@ -240,20 +279,27 @@ foreach pin [all_registers -clock_pins] {
 }
 set targets {}
 dict for {clock values} $ungated_arrivals {
-  dict set targets $clock [expr {[tcl::mathop::+ {*}$values] / [llength $values]}]
+  if {[mean $values] ne ""} {
+    dict set targets $clock [mean $values]
+  }
 }
+
+# Lift the gates
 set lifted 0
-foreach gate $gates {
-  set clock_pin "[$gate getName]/CLK"
-  set clocks [get_property [get_pins $clock_pin] clocks]
+foreach head $gates {
+  set input [expr {[string match ICG* [[$head getMaster] getName]] ? "CLK" : "A"}]
+  set input_pin "[$head getName]/$input"
+  set clocks [get_property [get_pins $input_pin] clocks]
   if {[llength $clocks] != 1 || ![dict exists $targets [get_name $clocks]]} {
     continue
   }
-  set sinks [gated_sinks $gate]
-  set sink_mean [expr {[tcl::mathop::+ {*}[lmap pin_name $sinks {late_arrival $pin_name}]] / [llength $sinks]}]
+  set sink_mean [mean [lmap pin_name [branch_sinks $head] {late_arrival $pin_name}]]
+  set head_arrival [late_arrival $input_pin]
+  if {$sink_mean eq "" || $head_arrival eq ""} {
+    continue
+  }
   set late [expr {$sink_mean - [dict get $targets [get_name $clocks]]}]
-  set gate_arrival [late_arrival $clock_pin]
-  set net [[$gate findITerm CLK] getNet]
+  set net [[$head findITerm $input] getNet]
   set best_net $net
   set best_late $late
   while {1} {
@@ -261,25 +307,97 @@ foreach gate $gates {
     if {$driver eq "NULL" || ![string match BUF* [[[$driver getInst] getMaster] getName]]} {
       break
     }
-    set input [[$driver getInst] findITerm A]
-    set net [$input getNet]
-    set gain [expr {$gate_arrival - [late_arrival "[[$driver getInst] getName]/A"]}]
+    set net [[[$driver getInst] findITerm A] getNet]
+    set above [late_arrival "[[$driver getInst] getName]/A"]
+    if {$above eq ""} {
+      break
+    }
+    set gain [expr {$head_arrival - $above}]
     if {abs($late - $gain) < abs($best_late)} {
       set best_net $net
       set best_late [expr {$late - $gain}]
     }
   }
-  if {$best_net ne [[$gate findITerm CLK] getNet]} {
-    [$gate findITerm CLK] disconnect
-    [$gate findITerm CLK] connect $best_net
+  if {$best_net ne [[$head findITerm $input] getNet]} {
+    [$head findITerm $input] disconnect
+    [$head findITerm $input] connect $best_net
     incr lifted
   }
 }
 estimate_parasitics -placement
 puts "cts: $lifted of [llength $gates] clock gates lifted toward the ungated registers' mean"
 dict for {clock target} $targets {
-  puts [format "cts: %s ungated registers at %.0f ps at SS" $clock $target]
+  puts [format "cts: %s ungated registers at %.0f ps at SS before the lift" $clock $target]
 }
+
+# Delay the early branches of each register tree
+# The register trees spread over 150 ps at SS even with the gates lifted (run rel11-cts), the latest
+# being wide ungated banks such as the reference delay line. Each branch head whose sinks arrive more
+# than a delay buffer ahead of the latest heads' level gets delay buffers at its input, beside it.
+# Lifting the late heads instead made the spread worse, since the estimate leaves out the longer wire
+# from the buffer above, while a delay buffer beside a head adds a known delay.
+set heads {}
+foreach inst [$block getInsts] {
+  set master_name [[$inst getMaster] getName]
+  if {[string match ICG* $master_name]} {
+    set output GCLK
+  } elseif {[string match BUF* $master_name]} {
+    set output Y
+  } else {
+    continue
+  }
+  set net [[$inst findITerm $output] getNet]
+  if {$net eq "NULL"} {
+    continue
+  }
+  foreach iterm [$net getITerms] {
+    set load_master [[$iterm getInst] getMaster]
+    if {[$iterm isInputSignal] && ([is_storage_cell [$load_master getName]] || [$load_master isBlock])} {
+      lappend heads $inst
+      break
+    }
+  }
+}
+set head_means {}
+foreach head $heads {
+  set input [expr {[string match ICG* [[$head getMaster] getName]] ? "CLK" : "A"}]
+  set clocks [get_property [get_pins "[$head getName]/$input"] clocks]
+  if {[llength $clocks] != 1} {
+    continue
+  }
+  set output [expr {$input eq "CLK" ? "GCLK" : "Y"}]
+  set sinks {}
+  foreach iterm [[[$head findITerm $output] getNet] getITerms] {
+    set load_master [[$iterm getInst] getMaster]
+    if {[$iterm isInputSignal] && ([is_storage_cell [$load_master getName]] || [$load_master isBlock])} {
+      lappend sinks [late_arrival "[[$iterm getInst] getName]/[[$iterm getMTerm] getName]"]
+    }
+  }
+  if {[mean $sinks] ne ""} {
+    dict lappend head_means [get_name $clocks] [list $head $input [mean $sinks]]
+  }
+}
+set delayed 0
+dict for {clock entries} $head_means {
+  set means [lsort -real [lmap entry $entries {lindex $entry 2}]]
+  set level [lindex $means [expr {int(0.95 * ([llength $means] - 1))}]]
+  foreach entry $entries {
+    lassign $entry head input head_mean
+    set count [expr {int(($level - $head_mean) / $clock_delay_step_ps)}]
+    lassign [$head getLocation] x y
+    for {set i 0} {$i < $count} {incr i} {
+      insert_buffer -buffer_cell $clock_delay_buffer -load_pins [get_pins "[$head getName]/$input"] \
+        -location [list [expr {$x / double($dbu)}] [expr {$y / double($dbu)}]] \
+        -buffer_name "[$head getName]_delay$i"
+      incr delayed
+    }
+  }
+  puts [format "cts: %s branch heads delayed toward %.0f ps at SS" $clock $level]
+}
+adopt_fenced_cells cts
+detailed_placement
+estimate_parasitics -placement
+puts "cts: $delayed delay buffers ahead of early branch heads"
 
 # Give each partition clock a branch of its own
 # The branch root sits at the middle of the partition pins, with one buffer beside each pin. The

@@ -40,7 +40,7 @@ set hold_margin_ps 10
 # The tree builder can't take the partitions' internal insertion delays from their views, so they are
 # given here as the routed partition's mean insertion at SS (clock tree check of dpdc_chan), with the
 # pin arrival wanted for clk_orx and the limit from any clock port.
-set partition_latency_ps {clk_orx 225 clk_dfe 227}
+set partition_latency_ps {clk_orx 234 clk_dfe 246}
 set partition_pin_target_ps {clk_orx 150}
 set max_insertion_ps 595
 
