@@ -1095,24 +1095,30 @@ pin, partitions included, must be at most 595 ps at the slow corner, because
 the converter interface and the DFE balance their trees to that latency. The
 skew within each domain must be within 100 ps across the hierarchy.
 
-Inside the partition the ``clk_orx`` tree starts at the clock gate, which is
-moved to the middle of the flops that it drives before the tree is built. The
+Inside the partition each clock gate is moved to the middle of the flops that
+it drives before the tree is built, and the trees start at the gates. The
 ``clk_dfe`` tree is then delayed by buffers at its clock pin to within one
 buffer of the mean of the ``clk_orx`` tree, because in shift mode one test
 clock enters both ports (``flow/dpdc_chan/cts.tcl``). The routed partition's
-insertion at SS is 214 to 233 ps on ``clk_orx`` and 226 to 228 ps on
-``clk_dfe`` (run release-1.0b).
+insertion at SS is 225.5 to 241.2 ps on ``clk_orx`` (mean 233.9 ps) and
+243.7 to 251.1 ps on ``clk_dfe`` (mean 246.2 ps), measured to the flops
+behind the gates (run rel11-chan).
 
-The top gives each partition clock a branch of its own, and takes the 20 macro
-clock pins off the clock nets before it builds the register trees. It then
-balances the partition pins to lead the top's own registers by the partition's
-insertion, 225 ps on ``clk_orx`` and 227 ps on ``clk_dfe``
-(``flow/dpdc_top/settings.tcl``), with the ``clk_orx`` pins at about 150 ps, so
+The top gives each partition clock a branch of its own, and takes the register
+files' write clock pins and the 20 SRAM gates off the clock nets before it
+builds the register trees. The bank gates stay on the trees, and the builder
+builds a tree behind each. Each SRAM gate and write clock pin then gets a
+buffer of its own beside the nearest leaf buffer of its clock's register tree,
+on that buffer's input net. Each bank gate is lifted up its tree toward the
+mean of the ungated registers, and delay buffers go ahead of every branch head
+whose flops arrive more than a buffer ahead of the latest heads, because the
+gated branches and the wide ungated banks otherwise spread ``clk_dfe`` over
+150 ps (run rel11-cts). The top then balances the partition pins to lead the
+top's own registers by the partition's insertion, 234 ps on ``clk_orx`` and
+246 ps on ``clk_dfe`` (``flow/dpdc_top/settings.tcl``), with the ``clk_orx`` pins at about 150 ps, so
 that both land near a common mean of about 400 ps. On the routed top,
 sign-off's mean arrival at SS is 383 ps on ``clk_orx`` and 338 ps on
-``clk_dfe`` (run release-1.0b). Each macro clock pin then gets a buffer
-of its own beside the nearest leaf buffer of its clock's register tree, on that
-buffer's input net, so that the macro is clocked with the leaf's flops.
+``clk_dfe`` (run release-1.0b).
 ``hclk`` is delayed at its root to about the arrival of the ``clk_dfe``
 registers, because in shift mode every path between ``hclk`` and the other
 domains becomes a hold path across the difference of their trees
@@ -1136,7 +1142,11 @@ later than 595 ps at SS.
      - 12.2 ps
 
 The latest arrival, 429.2 ps on ``clk_orx``, leaves 166 ps of the 595 ps limit
-for derating and corner spread.
+for derating and corner spread. The table is that of release 1.0. The top with
+the gates of release 1.1 has been built to its clock tree only: at that stage
+its own registers and SRAM pins arrive at 441 to 524 ps on ``clk_dfe``, 362 to
+386 ps on ``clk_orx`` and 429 to 449 ps on ``hclk`` at SS (run rel11-cts,
+placement estimate, partitions not included).
 
 Every macro input is launched by a falling-edge flop next to the macro, which
 gives hold half a period of margin at the fast corner and still leaves about

@@ -14,34 +14,72 @@ The picture shows the top of run release-1.0b (`make pictures`): logic cells in 
 partitions by outline with their signal pins, and the `clk_dfe`, `clk_orx` and `hclk` trees to their
 leaf buffers.
 
-Release 1.1, which adds clock gating for power, is being built and is not signed off yet. Its RTL
-passes the locked testbench, the four-state run and the idle clock-edge check, and the partition is
-laid out, but the layout of both levels has not yet passed sign-off. The figures below are those of
-release 1.0 (run release-1.0b, flow of commit a9c1b3f), which stays signed off at commit 0973bac and
-is rebuilt from that commit as the section on release 1.0 says.
+Release 1.0 is the signed-off design. It is rebuilt from commit 0973bac, as the section on release 1.0
+says, and its figures below come from run release-1.0b. Release 1.1 adds clock gating for power and
+is not signed off yet. Its RTL passes the locked testbench unchanged, the four-state run and the
+idle clock-edge check, and its partition is laid out and signed off, but the top has not been laid
+out with the new RTL beyond a trial of its clock tree. The section on release 1.1 gives its figures
+and what is open.
 
-| target | limit | measured | run |
+| target | limit | release 1.0 (release-1.0b) | release 1.1 |
 |---|---|---|---|
-| capture rate, `FIGURE capture_cycles` | at most 256 `clk_dfe` cycles | 256 | release-1.0b (bench, test=workload) |
-| observed path, ORx port register to FIFO write | at most 36 `clk_orx` cycles | 26 register stages | specification, chan unit test |
-| ROT_STAGES | 12 to 16, nearest 24,000 cells | 12 (25,956 cells) | chan-synth-trial |
-| partition setup at SS, `clk_orx` | >= 0 ps | +10.1 ps | release-1.0b |
-| partition hold, every mode and corner | >= 0 ps | +8.0 ps (shift, FF) | release-1.0b |
-| top setup at SS | >= 0 ps | +88.7 ps (`orx_data[17]` to its port register) | release-1.0b |
-| top hold, every mode and corner | >= 0 ps | func +6.9 ps, shift +4.7 ps (both at FF) | release-1.0b |
-| flat timing, both levels in one session | setup and hold >= 0 ps | met in both modes at SS, TT and FF; worst setup +10.1 ps (SS, the rotator inside the partitions), worst hold +4.7 ps (shift, FF, `dfe_in_reset` to its synchronizer in the AHB slave) | release-1.0b |
-| insertion delay, `clk_orx`, `clk_dfe`, flat | at most 595 ps | 429.2 ps (`clk_orx`, SS) | release-1.0b |
-| skew per domain, flat | within 100 ps | 56.0 ps `clk_dfe`, 55.3 ps `clk_orx`, 12.2 ps `hclk` (SS) | release-1.0b |
-| hold buffers | under 10% of cell area | 1.43% partition, 6.59% top | release-1.0b |
-| SLVT cells | at most 35% | 10.4% partition, 1.78% top | release-1.0b |
-| die area, frozen outline | at most 6,927 um2 partition, 113,768 um2 top | 6,926.7 um2 (138.672 x 49.950 um); 113,767.7 um2 (413.1 x 275.4 um) | release-1.0b |
-| utilization | 58% partition, 52% top at the start | 58.0% and 51.9% at the floorplan | release-1.0 (partition), release-1.0b (top) |
-| routing layers | partition M1 to M5, top to M7 | partition M2 to M5, top M2 to M7, no rule broken at either level | release-1.0b |
-| static IR drop | 1% partition, 2% top | 0.29% partition; top 1.16% VDD and 1.17% VSS on a 35 um bump grid | release-1.0b |
-| power, sustained workload | none | 1.71 mW a partition, 85.1 mW the top with its macros and partitions | release-1.0b |
-| DRC and LVS | clean | clean at both levels | release-1.0b |
-| coverage | 90% lines and branches | top 99.8% lines, 99.7% branches; partition 100% | release-1.0b |
-| mutants | 85% all, 70% control | top 90% and 85%; partition 93% and 85% | release-1.0b |
+| capture rate, `FIGURE capture_cycles` | at most 256 `clk_dfe` cycles | 256 | 256 (bench, RTL, run rel11-rtl) |
+| observed path, ORx port register to FIFO write | at most 36 `clk_orx` cycles | 26 register stages | 26, unchanged |
+| ROT_STAGES | 12 to 16, nearest 24,000 cells | 12 (25,956 cells) | 12 (27,098 cells, run rel11-chan) |
+| partition setup at SS, `clk_orx` | >= 0 ps | +10.1 ps | CHAN_SETUP |
+| partition hold, every mode and corner | >= 0 ps | +8.0 ps (shift, FF) | CHAN_HOLD |
+| top setup at SS | >= 0 ps | +88.7 ps (`orx_data[17]` to its port register) | not run |
+| top hold, every mode and corner | >= 0 ps | func +6.9 ps, shift +4.7 ps (both at FF) | not run |
+| flat timing, both levels in one session | setup and hold >= 0 ps | met in both modes at SS, TT and FF; worst setup +10.1 ps, worst hold +4.7 ps | not run |
+| insertion delay, `clk_orx`, `clk_dfe`, flat | at most 595 ps | 429.2 ps (`clk_orx`, SS) | not run; top's own sinks at most 524 ps at the clock tree stage (rel11-cts) |
+| skew per domain, flat | within 100 ps | 56.0 ps `clk_dfe`, 55.3 ps `clk_orx`, 12.2 ps `hclk` (SS) | not run; 82.5, 23.9 and 20.5 ps at the top's clock tree stage (rel11-cts) |
+| hold buffers | under 10% of cell area | 1.43% partition, 6.59% top | CHAN_HOLDBUF partition |
+| SLVT cells | at most 35% | 10.4% partition, 1.78% top | CHAN_SLVT partition |
+| die area, frozen outline | at most 6,927 um2 partition, 113,768 um2 top | 6,926.7 um2; 113,767.7 um2 | 6,926.7 um2 partition; top outline unchanged |
+| utilization at the floorplan | 58% partition, 52% top at the start | 58.0% and 51.9% | 59.8% and 52.8% (rel11-chan, rel11-cts) |
+| routing layers | partition M1 to M5, top to M7 | partition M2 to M5, top M2 to M7, no rule broken | partition as before, no rule broken |
+| static IR drop | 1% partition, 2% top | 0.29% partition; top 1.16% VDD and 1.17% VSS | CHAN_IR partition |
+| power, sustained workload (sign-off) | top at most 60 mW, partition below 1.71 mW | 1.71 mW a partition, 85.1 mW the top | CHAN_POWER a partition; top not run |
+| registers clocked in an idle channel | at most 32 | 256 (netlist), 259 (RTL) | 23 (RTL), each listed in the specification |
+| idle power of the block, own script | reported before and after | 57.1 mW (run power-baseline) | not run, since it needs the routed top |
+| DRC and LVS | clean | clean at both levels | clean at the partition |
+| coverage | 90% lines and branches | top 99.8% lines, 99.7% branches; partition 100% | top 99.5% and 99.5%; partition 100% (rel11-rtl) |
+| mutants | 85% all, 70% control | top 90% and 85%; partition 93% and 85% | top 90% and 85%; partition 93% and 80% (rel11-rtl) |
+
+## Release 1.1
+
+Release 1.1 stops each clock when its registers have nothing to do, and changes no function. The
+partition gains the input `ctl_wake`, which the scheduler raises when its decision begins, and a
+front gate over the ORx input register, the configuration registers and the NCO opens on it, about
+six `clk_orx` cycles ahead of word 0. The partition's FIFO read side is gated by its exact update
+condition. Each SRAM is clocked only in its access cycles, each register file's read clock only in
+the capture window and for bus reads, and every register bank of 8 bits or more at the top that
+loads under an enable has its own gate: 133 gates at the top and 3 in each of the four partitions.
+Every gate is open during any reset of its domain and while `test_mode` is 1. The specification's
+section on clock gates lists each gate and every register that still runs free, with its reason.
+
+The RTL changed for this release with the reason that the requirements ask for clock-gated idle
+channels, review row 16 and the power report of release-1.0b. The new RTL freeze is declared at
+commit 9d8614b, the commit of the first full pass of the new RTL through the partition and the
+top's clock tree.
+
+Signed off: `dpdc_chan` (SIGNOFF CHAN_VERDICT). Not signed off: `dpdc_top`, which has not been laid
+out with the release 1.1 RTL. Run rel11-cts took it to its clock tree, where the gates first spread
+`clk_dfe` over 150 ps, and the flow was corrected there. The top's sign-off, its power on the
+sustained workload (target at most 60 mW), the flat timing, insertion and skew across the
+hierarchy, the idle power after the change and the scan and hand-off checks of the top are
+therefore open, and `signoff/pending` lists them. No `make signoff` from a fresh clone was run for
+release 1.1. The partition's figures come from its build of run rel11-chan, made by the Makefile's
+stages in one build folder that began empty, with its ECO stage run again after the ECO route was
+corrected.
+
+Power of the partition on the sustained workload, from sign-off: CHAN_POWER against 1.71 mW in
+release 1.0. An idle partition clocks 23 registers (7 on `clk_orx`, 16 on `clk_dfe`), against 259,
+and the idle clock-edge check (`make check-idle`) shows every one of the 145 gates of the RTL
+closed in an idle window. The idle top still clocks 4,679 registers of 9,212, most of them the
+falling-edge SRAM input registers, which load under an enable on the free clock, and the fixed
+reference delay, which is written in every cycle. Run power-baseline gives the figures of release
+1.0 by group and unit (`runs/power-baseline.rst`).
 
 ## Release 1.0
 
@@ -61,8 +99,9 @@ Tools used: OpenROAD 26Q2 with OpenSTA 3.1.0, OpenROAD-flow-scripts as installed
 its ASAP7 platform, Yosys 0.69 with `read_slang`, Verilator 5.046, Icarus Verilog 13.0, KLayout
 0.30.8, Python 3.11 with NumPy, and `signoff` 1.6d.
 
-To rebuild every result from the checkout, run `make signoff SIGNOFF_ARGS=--record` in a fresh clone
-(about five hours on fifteen cores, most of it the top's routing and its ECO), then
+To rebuild release 1.0, check out commit 0973bac and run `make signoff SIGNOFF_ARGS=--record` in a
+fresh clone (177 minutes on fifteen cores from an empty `build/`, most of it the top's routing and
+its ECO), then
 `signoff run signoff/dpdc_chan.toml --release` and `signoff run signoff/dpdc_top.toml --release`
 from the project's root. The thread counts are pinned in the Makefile, since the router's result
 depends on them. The hand-off views land in `build/handoff/dpdc_chan/` and
@@ -71,14 +110,18 @@ the layout pictures of `runs/img/`.
 
 ## What is closed and what is open
 
-Closed: the specification, interface and review table; the RTL, frozen (see below); the
-self-checking bench (eleven runs, capture rate 256 cycles); both levels from synthesis to signed-off
-GDS with their hand-off views and release runs; the post-route ECO stage of both levels; scan through
-all 20 chains at gate level, partitions included; the four-state reset simulation; flat timing
-across the hierarchy in both modes at SS, TT and FF; the frozen outlines, which meet the die-area
-goals.
+Closed for release 1.1: the specification, interface and review table with the gates (review rows
+23 to 25); the RTL with its 145 clock gates; the locked testbench, passing unchanged (16 runs,
+capture rate 256 cycles); the four-state reset simulation; the idle clock-edge check, which also
+fails as it must with one gate held open; coverage and mutants at their bars; the partition from
+synthesis to signed-off GDS with its hand-off views; the power baseline of release 1.0; the ECO
+stage, which now times the same clock-gate arcs as sign-off and uses one hold margin at both levels;
+one SPEF per level in the hand-off.
 
-Open: nothing is listed in `signoff/pending`.
+Open, and listed in `signoff/pending`: the top of release 1.1, from placement to sign-off and its
+release run, with the own checks that need its layout (flat timing, insertion and skew, scan through
+all 20 chains, hand-off views, idle netlist check and idle power). Release 1.0 stays signed off at
+commit 0973bac and is the design that chip integration should take until then.
 
 Also noted, and not a sign-off item:
 
@@ -86,23 +129,26 @@ Also noted, and not a sign-off item:
   that involves them is an estimate; `doc/integration.rst` says how the views are used.
 - Sign-off adds the specification's macro power for IR to each SRAM's own Liberty power, so the IR
   and power figures count the SRAMs twice over; `doc/integration.rst` says so.
-- The top holds 37,421 synthesized cells of its own against the plan's 15,000 (33,442 without
-  buffers and ties); the specification's size section gives the count of each unit and why.
-- About 200 flops per channel (the ORx input register, configuration registers and NCO) run on the
-  ungated clock and toggle while the channel is idle. This costs power only and is listed in
-  `doc/design_review.rst`.
-- The ECO stage reads the partition's input ports' hold 4 ps better than sign-off, since its
-  extraction loads the `clk_orx` port net less, and so repairs the partition's hold to 8 ps instead
-  of 4.
-- The margins are thin in places: partition setup at SS +10.1 ps (the rotator stage) and the top's
-  shift-mode hold at FF +4.7 ps. `runs/README.rst` says what sets each and what the next fix is.
+- The top holds 44,542 synthesized cells of its own in release 1.1 (37,421 in release 1.0) against
+  the plan's 15,000; the specification's size section gives the count of each unit of release 1.0.
+- The falling-edge SRAM input registers (about 2,500 flops) take every `clk_dfe` edge while idle.
+  Their address and data load only for an access, so they do not toggle, but their clock pins still
+  draw power. A gate for them would need the access enable a cycle earlier.
+- Mutants that survive the locked bench in the new gating logic: the reference window's
+  `!loop_zero` stuck at 1 in the delay line's read enable (a read that nothing uses), and a gate's
+  enable stuck at 1 in the partition (`u_gate.u_clock_gate`), which sign-off's proof did not settle.
+  The bench is locked, so no test was added; both mutation checks still pass their bars.
+- The ECO route's markers are the clock tree rule's doubled spacing, and `runs/eco-markers.rst`
+  says why they break no rule of the kit. Where a marker between signal nets is left, the stage
+  routes the whole level again from its guides.
 - The SDC sets no `set_max_transition -clock_path`, so no own clock-slew check is run; sign-off's
-  limit of 60 ps at the registers' clock pins applies and passes.
+  limit of 60 ps at the registers' clock pins applies.
 
 ## RTL freeze
 
-The RTL is frozen; it was last changed before commit 5d4b19e. From now on an RTL change needs a
-reason from a report, a review finding or a failing test. The outlines that the starting
+The RTL of release 1.1 is frozen at commit 9d8614b. It was opened again after release 1.0 (frozen
+before commit 5d4b19e) for the clock gates, with the reason given above. From now on an RTL change
+needs a reason from a report, a review finding or a failing test. The outlines that the starting
 utilizations gave are fixed in the floorplan scripts: the top die is 413.100 x 275.400 um (3:2,
 113,768 um2, core 408.78 x 271.08 um), and the partition is 138.672 x 49.950 um (core 137.592 x
 48.870 um).
@@ -115,11 +161,13 @@ Tools needed: OpenROAD and OpenROAD-flow-scripts (`$FLOW_HOME`) with the ASAP7 p
 
 | command | what it does |
 |---|---|
-| `make -j4 ci` | the test command: lock, design, bench and coverage checks of both levels, mutants of the top, the partition through global placement with its constraint and supply checks, the early sign-off of both levels, and the floorplan and scan check |
+| `make -j4 ci` | the test command: lock, design, bench and coverage checks of both levels, mutants of the top, the idle clock-edge check on the RTL, the partition through global placement with its constraint and supply checks, the early sign-off of both levels, and the floorplan and scan check |
 | `make place-dpdc_chan`, `make place-dpdc_top` | synthesis and placement of one level |
 | `make eco-dpdc_chan`, `make eco-dpdc_top` | the post-route ECO of one level: repair of each mode on the routed database to the level's ECO margins, then routing of the nets that it changed only |
 | `make views-dpdc_chan`, `make views-dpdc_top` | a routed level and its hand-off views (GDS, LEF, Liberty per corner, netlist, one SPEF, SDC of both modes, hold-buffer report) in `build/handoff/LEVEL/` |
-| `make own-checks` | the project's checks: four-state reset, scan shift, insertion and skew, flat timing, hold-buffer and SLVT shares, the hand-off views as an integrator loads them, and the self-test in which each check fails on a bad input |
+| `make own-checks` | the project's checks: four-state reset, scan shift, insertion and skew, flat timing, hold-buffer and SLVT shares, the hand-off views as an integrator loads them, the idle clock edges on RTL and netlists, the idle power, and the self-test in which each check fails on a bad input |
+| `make check-idle` | the idle clock-edge check on the RTL, run once as it is and once with one gate held open, which must fail |
+| `make power-idle` | the idle power of the routed netlists at TT with their parasitics (`tests/idle/power.sh`) |
 | `make signoff` | every level from a clean checkout to GDS, ECOs included, then `signoff` on each level and the project's own checks; `SIGNOFF_ARGS=--record` records the figures in `runs/signoff.csv`; the release run, `signoff run signoff/LEVEL.toml --release`, follows on the same build |
 | `make synth-units` | cells per unit from a synthesis that keeps the hierarchy (after `make synth-dpdc_chan synth-dpdc_top`) |
 | `make pictures` | the layout pictures of both final databases in `build/pictures/` |
@@ -137,7 +185,7 @@ fixed thread count.
 | `models/` | simulation models of the three SRAM macros |
 | `model/` | bit-exact channel model, capture-sequence model, constants generator |
 | `tb/` | the self-checking top-level testbench |
-| `tests/` | the channel unit test, the four-state simulation and the scan shift simulation |
+| `tests/` | the channel unit test, the four-state simulation, the scan shift simulation, and the idle clock-edge check and idle power script |
 | `constraints/` | SDC of each level in the `func` and `shift` modes |
 | `flow/` | synthesis settings and the Tcl stages of each level |
 | `scripts/` | stage stamps and the project's own checks |
