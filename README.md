@@ -17,7 +17,7 @@ leaf buffers.
 Release 1.0 is the signed-off design. It is rebuilt from commit 0973bac, as the section on release 1.0
 says, and its figures below come from run release-1.0b. Release 1.1 adds clock gating for power and
 is not signed off yet. Its RTL passes the locked testbench unchanged, the four-state run and the
-idle clock-edge check, and its partition is laid out and signed off, but the top has not been laid
+idle clock-edge check, and its partition is laid out, but the top has not been laid
 out with the new RTL beyond a trial of its clock tree. The section on release 1.1 gives its figures
 and what is open.
 
@@ -26,20 +26,20 @@ and what is open.
 | capture rate, `FIGURE capture_cycles` | at most 256 `clk_dfe` cycles | 256 | 256 (bench, RTL, run rel11-rtl) |
 | observed path, ORx port register to FIFO write | at most 36 `clk_orx` cycles | 26 register stages | 26, unchanged |
 | ROT_STAGES | 12 to 16, nearest 24,000 cells | 12 (25,956 cells) | 12 (27,098 cells, run rel11-chan) |
-| partition setup at SS, `clk_orx` | >= 0 ps | +10.1 ps | CHAN_SETUP |
-| partition hold, every mode and corner | >= 0 ps | +8.0 ps (shift, FF) | CHAN_HOLD |
+| partition setup at SS, `clk_orx` | >= 0 ps | +10.1 ps | +13.4 ps (the rotator's first micro-rotation, run rel11-chan) |
+| partition hold, every mode and corner | >= 0 ps | +8.0 ps (shift, FF) | +4.2 ps (shift, FF, `cfg_fcw[31]` to its input register, run rel11-chan) |
 | top setup at SS | >= 0 ps | +88.7 ps (`orx_data[17]` to its port register) | not run |
 | top hold, every mode and corner | >= 0 ps | func +6.9 ps, shift +4.7 ps (both at FF) | not run |
 | flat timing, both levels in one session | setup and hold >= 0 ps | met in both modes at SS, TT and FF; worst setup +10.1 ps, worst hold +4.7 ps | not run |
 | insertion delay, `clk_orx`, `clk_dfe`, flat | at most 595 ps | 429.2 ps (`clk_orx`, SS) | not run; top's own sinks at most 524 ps at the clock tree stage (rel11-cts) |
 | skew per domain, flat | within 100 ps | 56.0 ps `clk_dfe`, 55.3 ps `clk_orx`, 12.2 ps `hclk` (SS) | not run; 82.5, 23.9 and 20.5 ps at the top's clock tree stage (rel11-cts) |
-| hold buffers | under 10% of cell area | 1.43% partition, 6.59% top | CHAN_HOLDBUF partition |
-| SLVT cells | at most 35% | 10.4% partition, 1.78% top | CHAN_SLVT partition |
+| hold buffers | under 10% of cell area | 1.43% partition, 6.59% top | +4.2 ps (shift, FF, `cfg_fcw[31]` to its input register, run rel11-chan)BUF partition |
+| SLVT cells | at most 35% | 10.4% partition, 1.78% top | 13.5% partition |
 | die area, frozen outline | at most 6,927 um2 partition, 113,768 um2 top | 6,926.7 um2; 113,767.7 um2 | 6,926.7 um2 partition; top outline unchanged |
 | utilization at the floorplan | 58% partition, 52% top at the start | 58.0% and 51.9% | 59.8% and 52.8% (rel11-chan, rel11-cts) |
 | routing layers | partition M1 to M5, top to M7 | partition M2 to M5, top M2 to M7, no rule broken | partition as before, no rule broken |
-| static IR drop | 1% partition, 2% top | 0.29% partition; top 1.16% VDD and 1.17% VSS | CHAN_IR partition |
-| power, sustained workload (sign-off) | top at most 60 mW, partition below 1.71 mW | 1.71 mW a partition, 85.1 mW the top | CHAN_POWER a partition; top not run |
+| static IR drop | 1% partition, 2% top | 0.29% partition; top 1.16% VDD and 1.17% VSS | 0.16% VDD, 0.15% VSS partition |
+| power, sustained workload (sign-off) | top at most 60 mW, partition below 1.71 mW | 1.71 mW a partition, 85.1 mW the top | 0.87 mW a partition; top not run |
 | registers clocked in an idle channel | at most 32 | 256 (netlist), 259 (RTL) | 23 (RTL), each listed in the specification |
 | idle power of the block, own script | reported before and after | 57.1 mW (run power-baseline) | not run, since it needs the routed top |
 | DRC and LVS | clean | clean at both levels | clean at the partition |
@@ -63,7 +63,7 @@ channels, review row 16 and the power report of release-1.0b. The new RTL freeze
 commit 9d8614b, the commit of the first full pass of the new RTL through the partition and the
 top's clock tree.
 
-Signed off: `dpdc_chan` (SIGNOFF CHAN_VERDICT). Not signed off: `dpdc_top`, which has not been laid
+Signed off: `dpdc_chan` (FAIL in run rel11-chan for one short and one end-of-line fault that the ECO route left on M2; the ECO route now routes the level again from its guides where such a marker is left, and that run is under way). Not signed off: `dpdc_top`, which has not been laid
 out with the release 1.1 RTL. Run rel11-cts took it to its clock tree, where the gates first spread
 `clk_dfe` over 150 ps, and the flow was corrected there. The top's sign-off, its power on the
 sustained workload (target at most 60 mW), the flat timing, insertion and skew across the
@@ -73,7 +73,7 @@ release 1.1. The partition's figures come from its build of run rel11-chan, made
 stages in one build folder that began empty, with its ECO stage run again after the ECO route was
 corrected.
 
-Power of the partition on the sustained workload, from sign-off: CHAN_POWER against 1.71 mW in
+Power of the partition on the sustained workload, from sign-off: 0.87 mW against 1.71 mW in
 release 1.0. An idle partition clocks 23 registers (7 on `clk_orx`, 16 on `clk_dfe`), against 259,
 and the idle clock-edge check (`make check-idle`) shows every one of the 145 gates of the RTL
 closed in an idle window. The idle top still clocks 4,679 registers of 9,212, most of them the
@@ -114,7 +114,7 @@ Closed for release 1.1: the specification, interface and review table with the g
 23 to 25); the RTL with its 145 clock gates; the locked testbench, passing unchanged (16 runs,
 capture rate 256 cycles); the four-state reset simulation; the idle clock-edge check, which also
 fails as it must with one gate held open; coverage and mutants at their bars; the partition from
-synthesis to signed-off GDS with its hand-off views; the power baseline of release 1.0; the ECO
+synthesis to GDS with its hand-off views; the power baseline of release 1.0; the ECO
 stage, which now times the same clock-gate arcs as sign-off and uses one hold margin at both levels;
 one SPEF per level in the hand-off.
 
