@@ -63,7 +63,7 @@ channels, review row 16 and the power report of release-1.0b. The new RTL freeze
 commit 9d8614b, the commit of the first full pass of the new RTL through the partition and the
 top's clock tree.
 
-Signed off: `dpdc_chan` (FAIL in run rel11-chan for one short and one end-of-line fault that the ECO route left on M2; the ECO route now routes the level again from its guides where such a marker is left, and that run is under way). Not signed off: `dpdc_top`, which has not been laid
+Not yet signed off: `dpdc_chan`, whose sign-off in run rel11-chan failed only on one short and one end-of-line fault that the ECO route left on M2. The ECO route now routes the level again from its guides where such a marker is left, and that run is under way. Not signed off: `dpdc_top`, which has not been laid
 out with the release 1.1 RTL. Run rel11-cts took it to its clock tree, where the gates first spread
 `clk_dfe` over 150 ps, and the flow was corrected there. The top's sign-off, its power on the
 sustained workload (target at most 60 mW), the flat timing, insertion and skew across the
