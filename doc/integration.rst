@@ -12,7 +12,10 @@ document.
 
 The figures in this guide come from run release-1.0b, the build of release
 1.0, in which both levels passed sign-off (SIGNOFF PASS) and their release
-runs. The items that are still open are listed at the end.
+runs. Release 1.0 is the release to integrate. Release 1.1, which gates idle
+clocks, is not signed off at the top yet, and the section on release 1.1 below
+says what changes for you when it is. The items that are still open are
+listed at the end.
 
 Hand-off views
 --------------
@@ -747,9 +750,43 @@ both modes at SS, TT and FF, with a setup slack of +10.1 ps at SS inside the
 partitions, and hold slacks at FF of +6.9 ps in func mode and +4.7 ps in shift
 mode (run release-1.0b).
 
+Release 1.1
+-----------
+
+Release 1.1 changes no port of ``dpdc_top`` and no function. It gates the
+clocks of idle registers and macros: 133 gates at the top and 3 in each
+partition, each an ``ICG`` cell behind the project's ``clock_gate`` wrapper.
+The specification's section on clock gates lists every gate, its enable and
+what it clocks. What changes for you is the following.
+
+* Clocking. Each SRAM is clocked through a gate beside its clock pin, which
+  is an ICGx3 in the layout, and only in its access cycles, so its read word
+  stays at the output between accesses. The insertion limit of 595 ps and the
+  skew of 100 ps per domain are measured to the flops and SRAM pins behind the
+  gates. The figures of the routed top of release 1.1 are not available yet.
+  At its clock tree stage its own registers and SRAM pins arrive at 441 to
+  524 ps on ``clk_dfe`` at SS (run rel11-cts). Note that a gate's enable is a
+  setup path to the gate's clock pin, which sees the clock ahead of the flops
+  behind it. The project's reports list these paths as a class of their own.
+* Scan. ``test_mode`` holds every gate open, so scan shift and capture see
+  every flop, and the chains are unchanged in number and order of domains.
+  A timer that holds ``test_mode`` at 1 must treat the gates as open. OpenSTA
+  passes no edge through an ``ICG`` whose ``SE`` is held at 1 with the kit's
+  views, so read the shift SDC with ``test_mode`` free, or use views of the
+  gate without the condition on its falling arc, as sign-off does.
+* Partition. ``dpdc_chan`` has one more input, ``ctl_wake``, on its east
+  edge, which the top drives. It changes nothing at the block's boundary.
+* Power. A partition draws 0.87 mW on the sustained workload against
+  1.71 mW (run rel11-chan), and an idle channel clocks 23 registers against
+  256. The top's power of release 1.1 is not measured yet. The baseline of
+  release 1.0 by part and group is in ``runs/power-baseline.rst`` (macro clock
+  pins 36.4 mW of the 85.1 mW, idle power 57.1 mW).
+
 Open items
 ----------
 
-Sign-off lists no open item for release 1.0 (``signoff/pending`` is empty).
+Sign-off lists no open item for release 1.0. For release 1.1,
+``signoff/pending`` lists the top's layout, sign-off and own checks, which have
+not been run on its new RTL yet.
 The estimates that follow from the typical-only SRAM views are described under
 SRAM views and estimates.
