@@ -44,6 +44,9 @@ proc behind_held_gate {block inst_name} {
 proc fed_by_held_gates {block pin_name} {
   set pin [get_pins -quiet [string map {[ \\[ ] \\]} $pin_name]]
   if {$pin eq ""} {
+    set pin [get_ports -quiet $pin_name]
+  }
+  if {$pin eq ""} {
     return 0
   }
   set sources [get_fanin -to $pin -startpoints_only -only_cells -flat]
@@ -68,11 +71,15 @@ set findings {}
 set excused 0
 set heading ""
 foreach line [split [sta::redirect_string_end] "\n"] {
-  if {[regexp {^\s+(\S+)/([^/\s]+)$} $line -> inst_name pin_name]} {
-    if {[behind_held_gate $block $inst_name] || [fed_by_held_gates $block $inst_name/$pin_name]} {
+  if {[regexp {^\s+(\S+)/([^/\s]+)$} $line -> inst_name pin_name]
+      || [regexp {^\s+([^/\s]+)$} $line -> pin_name]} {
+    set name [expr {[info exists inst_name] ? "$inst_name/$pin_name" : $pin_name}]
+    if {([info exists inst_name] && [behind_held_gate $block $inst_name]) || [fed_by_held_gates $block $name]} {
+      unset -nocomplain inst_name
       incr excused
       continue
     }
+    unset -nocomplain inst_name
     if {$heading ne ""} {
       lappend findings $heading
       set heading ""
@@ -87,7 +94,7 @@ foreach line [split [sta::redirect_string_end] "\n"] {
   }
 }
 if {$excused} {
-  puts "check: note $mode has $excused register pins behind or fed from a clock gate held open, untimed by OpenSTA"
+  puts "check: note $mode has $excused register pins or ports behind or fed from a clock gate held open, untimed by OpenSTA"
 }
 if {![llength $findings]} {
   puts "check: $mode check_setup is clean"
