@@ -6,7 +6,8 @@ it. They worked concrete cases through it and reported each fault with the case
 that shows it. Findings 1 to 9 come from the review of the plan. Findings 10 to
 14 come from a second review of the specification. Rows 15 to 22 record changes
 and faults found since the plan was reviewed. Rows 23 to 25 are findings 10 to
-12 of the review of the release 1.1 plan, which adds clock gating for power.
+12 of the review of the release 1.1 plan, which adds clock gating for power,
+and rows 26 and 27 faults found while building it.
 The last column names the testbench runs
 (``test=NAME``) that check each case, or, where no run of the testbench can see
 the fault, the flow run or check that covers it (see ``runs/README.rst``).
@@ -250,6 +251,27 @@ the fault, the flow run or check that covers it (see ``runs/README.rst``).
      - low
      - The baseline is corrected. Leakage is the floor that gating leaves.
      - run power-baseline (power by instance of release-1.0b)
+   * - 26
+     - With the 133 gates of the top on its register trees, the tree builder
+       put the SRAM gates on an early branch, left the bank gates' flops 80 to
+       90 ps behind their leaves, and spread ``clk_dfe`` over 413 to 540 ps
+       at SS. A second load on the ``hclk`` port net escaped the delay chain
+       and left part of ``hclk`` 300 ps early.
+     - medium
+     - SRAM gates are hung on the built trees as ICGx3, bank gates are lifted
+       toward the ungated registers' mean, early branch heads get delay
+       buffers, and every delay branch takes all loads of its port net:
+       441 to 524 ps on ``clk_dfe`` at the clock tree stage.
+     - run rel11-cts; the top's own clock tree check is not run yet
+   * - 27
+     - The ECO route placed a new hold buffer's output pin under a wire that
+       it kept, and stopped with a short and an end-of-line fault on M2 that
+       sign-off's routing and LVS checks found. Routing the nets of the
+       markers again repeated them.
+     - high
+     - Where a marker between signal nets is left, the ECO route routes the
+       whole level again from its guides.
+     - run rel11-chan and its ECO route run again
 
 The review also checked and found to hold the sample rates, the word layouts
 against the macro widths, the macro sizes against their LEFs, the port budgets,
