@@ -1319,3 +1319,41 @@ levels add. The top's mesh on M8 and M9, fed from the bump positions, may drop
 nominal supply that is 14 mV and 7 mV. The IR analysis counts 1.4 mW per
 256x128 macro, 0.9 mW per 256x64 and 1.1 mW per 128x64, 26.4 mW for the 20
 macros, with the cell activity of the sustained workload run of the testbench.
+
+The power targets of release 1.1 are sign-off's power over the sustained
+workload (test ``workload``, seed 1) at TT: at most 60 mW for ``dpdc_top``,
+which includes the counted macro power and the four partitions, and less than
+the 1.71 mW of release 1.0 for a partition. Release 1.0 drew 85.1 mW, of which
+36.4 mW were the SRAMs' clock pins, since the macro views charge 1.345 pJ on
+each edge of each clock pin whether the macro is accessed or not (run
+power-baseline). The register files' two clock pins are both charged, so each
+draws 3.31 mW of clock at 614.4 MHz. Gating the SRAM clocks to their access
+cycles removes most of that, and the register files keep their write clocks,
+since the delay line is written in every cycle. Leakage (128.9 uW a macro) is
+the floor that no gate removes.
+
+An idle channel may clock at most 32 registers. In release 1.1 it clocks 23,
+its control input flops and synchronizers (see the table of free-running
+registers). The idle power of the whole block is measured by the project's own
+script (``make power-idle``) with all clocks running, the ORx port streaming
+full-scale noise and no capture or bus traffic, as the record of run
+power-baseline describes.
+
+.. list-table:: Power of release 1.1 against release 1.0
+   :header-rows: 1
+
+   * - Figure
+     - Release 1.0
+     - Release 1.1
+   * - ``dpdc_chan``, sign-off, sustained workload
+     - 1.71 mW (release-1.0b)
+     - 0.87 mW (rel11-chan)
+   * - ``dpdc_top``, sign-off, sustained workload
+     - 85.1 mW (release-1.0b)
+     - not run yet
+   * - idle power of the block, own script
+     - 57.1 mW (power-baseline)
+     - not run yet
+   * - registers clocked in an idle channel
+     - 256 (netlist), 259 (RTL)
+     - 23 (RTL, rel11-rtl)
