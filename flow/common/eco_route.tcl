@@ -115,7 +115,8 @@ if {[llength $to_route]} {
         odb::dbWire_destroy [$net getWire]
       }
     }
-    detailed_route -output_drc $::env(BUILD)/reports/eco_route_drc.rpt -verbose 1
+    # The router keeps the pass limit of the first run in the session, so the full count is given.
+    detailed_route -output_drc $::env(BUILD)/reports/eco_route_drc.rpt -verbose 1 -droute_end_iter 64
     set violations [detailed_route_num_drvs]
     set nets [signal_violation_nets $block $::env(BUILD)/reports/eco_route_drc.rpt]
     puts "eco_route: the level routed again from its guides, $violations violations left"
