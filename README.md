@@ -17,8 +17,8 @@ leaf buffers.
 Release 1.0 is the signed-off design. It is rebuilt from commit 0973bac, as the section on release 1.0
 says, and its figures below come from run release-1.0b. Release 1.1 adds clock gating for power and
 is not signed off yet. Its RTL passes the locked testbench unchanged, the four-state run and the
-idle clock-edge check, and its partition is laid out, but the top has not been laid
-out with the new RTL beyond a trial of its clock tree. The section on release 1.1 gives its figures
+idle clock-edge check, and its partition is laid out, but the top has been taken only
+to global route with the new RTL. The section on release 1.1 gives its figures
 and what is open.
 
 | target | limit | release 1.0 (release-1.0b) | release 1.1 |
@@ -63,9 +63,10 @@ channels, review row 16 and the power report of release-1.0b. The new RTL freeze
 commit 9d8614b, the commit of the first full pass of the new RTL through the partition and the
 top's clock tree.
 
-Not yet signed off: `dpdc_chan`, whose sign-off in run rel11-chan failed only on one short and one end-of-line fault that the ECO route left on M2. The ECO route now routes the level again from its guides where such a marker is left, and that run is under way. Not signed off: `dpdc_top`, which has not been laid
-out with the release 1.1 RTL. Run rel11-cts took it to its clock tree, where the gates first spread
-`clk_dfe` over 150 ps, and the flow was corrected there. The top's sign-off, its power on the
+Not yet signed off: `dpdc_chan`, whose sign-off in run rel11-chan failed only on one short and one end-of-line fault that the ECO route left on M2. The ECO route now routes the level again from its guides where such a marker is left, and that run is under way. Not signed off: `dpdc_top`, which has not been
+routed with the release 1.1 RTL. Run rel11-cts took it to global route, with no overflow, setup
++133 ps and `clk_dfe` spread over 96 ps at SS there, after the gates had first spread `clk_dfe` over
+150 ps at its clock tree and the flow was corrected. The top's sign-off, its power on the
 sustained workload (target at most 60 mW), the flat timing, insertion and skew across the
 hierarchy, the idle power after the change and the scan and hand-off checks of the top are
 therefore open, and `signoff/pending` lists them. No `make signoff` from a fresh clone was run for
