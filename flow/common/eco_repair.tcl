@@ -189,6 +189,17 @@ foreach inst [$block getInsts] {
 if {$level eq "dpdc_top"} {
   adopt_fenced_cells eco
 }
+
+# Give each new or resized cell a site of room on either side
+# A new hold buffer placed against its neighbours had its output pin under a wire that the ECO kept,
+# a short that neither its own nets routed again nor the whole level routed again cleared (run
+# rel11-chan).
+set placed_here [lmap inst [$block getInsts] {
+  expr {[$inst getPlacementStatus] eq "PLACED" && ![[$inst getMaster] isBlock] ? [$inst getName] : [continue]}
+}]
+if {[llength $placed_here]} {
+  set_placement_padding -instances $placed_here -left 1 -right 1
+}
 detailed_placement
 foreach inst $locked {
   $inst setPlacementStatus PLACED
