@@ -264,14 +264,15 @@ the fault, the flow run or check that covers it (see ``runs/README.rst``).
        441 to 524 ps on ``clk_dfe`` at the clock tree stage.
      - run rel11-cts; the top's own clock tree check is not run yet
    * - 27
-     - The ECO route placed a new hold buffer's output pin under a wire that
-       it kept, and stopped with a short and an end-of-line fault on M2 that
+     - The ECO placed a new hold buffer against its neighbour, with its
+       output pin under a wire that it kept, and stopped with a short and an end-of-line fault on M2 that
        sign-off's routing and LVS checks found. Routing the nets of the
        markers again repeated them.
      - high
-     - Where a marker between signal nets is left, the ECO route routes the
-       whole level again from its guides.
-     - run rel11-chan and its ECO route run again
+     - The ECO places each new or resized cell with a site of room on either
+       side. Where a marker between signal nets is still left, the ECO route
+       routes the whole level again from its guides.
+     - run rel11-chan (ECO stage run again, sign-off's routing and LVS)
 
 The review also checked and found to hold the sample rates, the word layouts
 against the macro widths, the macro sizes against their LEFs, the port budgets,

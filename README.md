@@ -17,7 +17,7 @@ leaf buffers.
 Release 1.0 is the signed-off design. It is rebuilt from commit 0973bac, as the section on release 1.0
 says, and its figures below come from run release-1.0b. Release 1.1 adds clock gating for power and
 is not signed off yet. Its RTL passes the locked testbench unchanged, the four-state run and the
-idle clock-edge check, and its partition is laid out, but the top has been taken only
+idle clock-edge check, and its partition is signed off, but the top has been taken only
 to global route with the new RTL. The section on release 1.1 gives its figures
 and what is open.
 
@@ -42,7 +42,7 @@ and what is open.
 | power, sustained workload (sign-off) | top at most 60 mW, partition below 1.71 mW | 1.71 mW a partition, 85.1 mW the top | 0.87 mW a partition; top not run |
 | registers clocked in an idle channel | at most 32 | 256 (netlist), 259 (RTL) | 23 (RTL), each listed in the specification |
 | idle power of the block, own script | reported before and after | 57.1 mW (run power-baseline) | not run, since it needs the routed top |
-| DRC and LVS | clean | clean at both levels | clean at the partition |
+| DRC and LVS | clean | clean at both levels | clean at the partition (rel11-chan) |
 | coverage | 90% lines and branches | top 99.8% lines, 99.7% branches; partition 100% | top 99.5% and 99.5%; partition 100% (rel11-rtl) |
 | mutants | 85% all, 70% control | top 90% and 85%; partition 93% and 85% | top 90% and 85%; partition 93% and 80% (rel11-rtl) |
 
@@ -63,7 +63,7 @@ channels, review row 16 and the power report of release-1.0b. The new RTL freeze
 commit 9d8614b, the commit of the first full pass of the new RTL through the partition and the
 top's clock tree.
 
-Not yet signed off: `dpdc_chan`, whose sign-off in run rel11-chan failed only on one short and one end-of-line fault that the ECO route left on M2. The ECO route now routes the level again from its guides where such a marker is left, and that run is under way. Not signed off: `dpdc_top`, which has not been
+Signed off: `dpdc_chan` (SIGNOFF PASS, 27 checks, run rel11-chan; its release run is given below). Not signed off: `dpdc_top`, which has not been
 routed with the release 1.1 RTL. Run rel11-cts took it to global route, with no overflow, setup
 +133 ps and `clk_dfe` spread over 96 ps at SS there, after the gates had first spread `clk_dfe` over
 150 ps at its clock tree and the flow was corrected. The top's sign-off, its power on the
@@ -71,8 +71,8 @@ sustained workload (target at most 60 mW), the flat timing, insertion and skew a
 hierarchy, the idle power after the change and the scan and hand-off checks of the top are
 therefore open, and `signoff/pending` lists them. No `make signoff` from a fresh clone was run for
 release 1.1. The partition's figures come from its build of run rel11-chan, made by the Makefile's
-stages in one build folder that began empty, with its ECO stage run again after the ECO route was
-corrected.
+stages in one build folder that began empty, with its ECO stage run again, on the flow of commit
+63e49dc, after the ECO placement was corrected.
 
 Power of the partition on the sustained workload, from sign-off: 0.87 mW against 1.71 mW in
 release 1.0. An idle partition clocks 23 registers (7 on `clk_orx`, 16 on `clk_dfe`), against 259,
@@ -115,7 +115,7 @@ Closed for release 1.1: the specification, interface and review table with the g
 23 to 25); the RTL with its 145 clock gates; the locked testbench, passing unchanged (16 runs,
 capture rate 256 cycles); the four-state reset simulation; the idle clock-edge check, which also
 fails as it must with one gate held open; coverage and mutants at their bars; the partition from
-synthesis to GDS with its hand-off views; the power baseline of release 1.0; the ECO
+synthesis to signed-off GDS with its hand-off views; the power baseline of release 1.0; the ECO
 stage, which now times the same clock-gate arcs as sign-off and uses one hold margin at both levels;
 one SPEF per level in the hand-off.
 
@@ -140,8 +140,9 @@ Also noted, and not a sign-off item:
   enable stuck at 1 in the partition (`u_gate.u_clock_gate`), which sign-off's proof did not settle.
   The bench is locked, so no test was added; both mutation checks still pass their bars.
 - The ECO route's markers are the clock tree rule's doubled spacing, and `runs/eco-markers.rst`
-  says why they break no rule of the kit. Where a marker between signal nets is left, the stage
-  routes the whole level again from its guides.
+  says why they break no rule of the kit. The ECO places its new cells with a site of room on either
+  side, and where a marker between signal nets is still left, the stage routes the whole level
+  again from its guides.
 - The SDC sets no `set_max_transition -clock_path`, so no own clock-slew check is run; sign-off's
   limit of 60 ps at the registers' clock pins applies.
 
