@@ -63,7 +63,7 @@ channels, review row 16 and the power report of release-1.0b. The new RTL freeze
 commit 9d8614b, the commit of the first full pass of the new RTL through the partition and the
 top's clock tree.
 
-Signed off: `dpdc_chan` (SIGNOFF PASS, 27 checks, run rel11-chan; its release run is given below). Not signed off: `dpdc_top`, which has not been
+Signed off: `dpdc_chan` (SIGNOFF PASS, 27 checks, and SIGNOFF PASS under `--release`, 28 checks, run rel11-chan). Not signed off: `dpdc_top`, which has not been
 routed with the release 1.1 RTL. Run rel11-cts took it to global route, with no overflow, setup
 +133 ps and `clk_dfe` spread over 96 ps at SS there, after the gates had first spread `clk_dfe` over
 150 ps at its clock tree and the flow was corrected. The top's sign-off, its power on the
