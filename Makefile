@@ -51,7 +51,7 @@ endef
 define openroad_stage
 build/$(1)/stamps/$(2).sha: $(3) FORCE
 	@scripts/stamp.sh $(1)/$(2) $(3) flow/$(1)/$(2).tcl flow/$(1)/settings.tcl flow/common/platform.mk \
-	  flow/common/load_platform.tcl $(5)
+	  flow/common/load_platform.tcl flow/common/gate_views.tcl $(5)
 
 $(4): build/$(1)/stamps/$(2).sha
 	@echo "$(2): $(1), log build/$(1)/logs/$(2).log"
@@ -66,12 +66,12 @@ endef
 # $(1) level, $(2) more inputs
 define eco_stages
 build/$(1)/stamps/eco_func.sha: build/$(1)/5_route.odb FORCE
-	@scripts/stamp.sh $(1)/eco_func build/$(1)/5_route.odb flow/common/eco_extract.tcl flow/common/eco_repair.tcl \
+	@scripts/stamp.sh $(1)/eco_func build/$(1)/5_route.odb flow/common/eco_extract.tcl flow/common/eco_repair.tcl flow/common/gate_views.tcl \
 	  flow/$(1)/settings.tcl flow/common/flow_sdc.tcl flow/common/parasitics.tcl flow/common/platform.mk \
 	  constraints/$(1).func.sdc $(2)
 
 build/$(1)/stamps/eco_shift.sha: build/$(1)/5_3_eco_func.odb FORCE
-	@scripts/stamp.sh $(1)/eco_shift build/$(1)/5_3_eco_func.odb flow/common/eco_extract.tcl flow/common/eco_repair.tcl \
+	@scripts/stamp.sh $(1)/eco_shift build/$(1)/5_3_eco_func.odb flow/common/eco_extract.tcl flow/common/eco_repair.tcl flow/common/gate_views.tcl \
 	  flow/$(1)/settings.tcl flow/common/parasitics.tcl flow/common/platform.mk constraints/$(1).shift.sdc $(2)
 
 build/$(1)/stamps/eco_route.sha: build/$(1)/5_4_eco_shift.odb FORCE
@@ -150,7 +150,7 @@ define final_timing
 build/dpdc_chan/stamps/final_timing_$(1)_$(2).sha: build/dpdc_chan/6_final.odb FORCE
 	@scripts/stamp.sh dpdc_chan/final_timing_$(1)_$(2) build/dpdc_chan/6_final.odb build/dpdc_chan/6_final.spef \
 	  constraints/dpdc_chan.$(1).sdc flow/dpdc_chan/final_timing.tcl flow/dpdc_chan/settings.tcl \
-	  flow/common/clock_report.tcl flow/common/timing_report.tcl flow/common/load_platform.tcl
+	  flow/common/clock_report.tcl flow/common/timing_report.tcl flow/common/load_platform.tcl flow/common/gate_views.tcl
 
 build/dpdc_chan/reports/final_$(1)_$(2)_timing.rpt: build/dpdc_chan/stamps/final_timing_$(1)_$(2).sha
 	@echo "final_timing: dpdc_chan $(1) at $(2), log build/dpdc_chan/logs/final_timing_$(1)_$(2).log"
@@ -222,7 +222,7 @@ define timing_model
 build/dpdc_chan/stamps/timing_model_$(1).sha: build/dpdc_chan/6_final.odb build/dpdc_chan/dpdc_chan.abstract.sdc FORCE
 	@scripts/stamp.sh dpdc_chan/timing_model_$(1) build/dpdc_chan/6_final.odb build/dpdc_chan/6_final.spef \
 	  build/dpdc_chan/dpdc_chan.abstract.sdc flow/dpdc_chan/timing_model.tcl \
-	  flow/dpdc_chan/settings.tcl flow/common/platform.mk flow/common/load_platform.tcl
+	  flow/dpdc_chan/settings.tcl flow/common/platform.mk flow/common/load_platform.tcl flow/common/gate_views.tcl
 
 $(CHAN_HANDOFF)/dpdc_chan_$(1).lib: build/dpdc_chan/stamps/timing_model_$(1).sha
 	@echo "timing_model: dpdc_chan at $(1), log build/dpdc_chan/logs/timing_model_$(1).log"
@@ -301,8 +301,18 @@ check-floorplan-dpdc_chan: build/dpdc_chan/3_place.odb
 	@LEVEL=dpdc_chan IN_DB=$< $(OPENROAD) scripts/check_floorplan.tcl
 
 # CI: the partition through global placement
+# The constraint check must fail on a shift-mode SDC that leaves obs_valid without an output delay.
+# OpenROAD then crashes in its search for unconstrained paths, after the check has named the port.
 ci-flow: build/dpdc_chan/3_1_global_place.odb
 	$(call design_checks,dpdc_chan,$<)
+	@mkdir -p build/checks/selftest
+	@echo "selftest: shift-mode constraint check with obs_valid left without an output delay"
+	@sed '/^set_output_delay/ s/\[all_outputs\]/[get_ports {obs_data* obs_overflow scan_out*}]/' \
+	  constraints/dpdc_chan.shift.sdc > build/checks/selftest/unconstrained.shift.sdc
+	@! LEVEL=dpdc_chan MODE=shift SDC=build/checks/selftest/unconstrained.shift.sdc IN_DB=$< \
+	  $(OPENROAD) flow/common/check_design.tcl > build/checks/selftest/unconstrained.log 2>&1
+	@grep -x "  obs_valid" build/checks/selftest/unconstrained.log > /dev/null
+	@grep "^check: FAIL shift check_setup" build/checks/selftest/unconstrained.log
 	@echo "ci-flow: PASS"
 
 # Top level

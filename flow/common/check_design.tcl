@@ -9,77 +9,23 @@ read_sdc [expr {[info exists ::env(SDC)] ? $::env(SDC) : "constraints/$::env(LEV
 set block [ord::get_db_block]
 set failures 0
 
-# Tell whether a register's clock comes through a clock gate whose enable or test enable is held at 1
-# odb keeps the escapes of bus brackets that OpenSTA leaves out of its names.
-proc behind_held_gate {block inst_name} {
-  set inst [$block findInst $inst_name]
-  if {$inst eq "NULL"} {
-    set inst [$block findInst [string map {[ \\[ ] \\]} $inst_name]]
-  }
-  if {$inst eq "NULL" || [set clock_pin [$inst findITerm CLK]] eq "NULL"} {
-    return 0
-  }
-  set net [$clock_pin getNet]
-  while {$net ne "NULL" && [set driver [$net getFirstOutput]] ne "NULL"} {
-    set source [$driver getInst]
-    set master_name [[$source getMaster] getName]
-    if {[string match ICG* $master_name]} {
-      foreach enable {SE ENA} {
-        set pin [get_pins [string map {[ \\[ ] \\]} [$source getName]]/$enable]
-        if {[sta::pin_sim_logic_value $pin] eq "1"} {
-          return 1
-        }
-      }
-      return 0
-    }
-    if {![regexp {^(BUF|INV|CKINV|HB)} $master_name]} {
-      return 0
-    }
-    set net [[$source findITerm A] getNet]
-  }
-  return 0
-}
-
-# Tell whether every register that feeds a data pin sits behind such a gate
-proc fed_by_held_gates {block pin_name} {
-  set pin [get_pins -quiet [string map {[ \\[ ] \\]} $pin_name]]
-  if {$pin eq ""} {
-    set pin [get_ports -quiet $pin_name]
-  }
-  if {$pin eq ""} {
-    return 0
-  }
-  set sources [get_fanin -to $pin -startpoints_only -only_cells -flat]
-  if {![llength $sources]} {
-    return 0
-  }
-  foreach source $sources {
-    if {![behind_held_gate $block [get_full_name $source]]} {
-      return 0
-    }
-  }
-  return 1
+# Count registers behind clock gates that the mode times
+# With the kit's views the gates pass no edge while test_mode holds them open, so this shows that the
+# session reads the gates' views as sign-off does.
+lassign [gated_register_counts] gated timed
+puts "check: $mode times $timed of $gated registers behind clock gates"
+if {$timed < $gated} {
+  puts "check: FAIL $mode leaves [expr {$gated - $timed}] registers behind clock gates untimed"
+  incr failures
 }
 
 # Find unconstrained endpoints, unclocked registers and missing port delays
-# OpenSTA passes no edge through a clock gate whose enable or test enable is held at 1, as the test
-# enable is in shift mode, so the registers behind it, and the pins that only they feed, read as
-# untimed here although sign-off times them. Those are counted apart, and every other finding fails.
 sta::redirect_string_begin
 check_setup -verbose
 set findings {}
-set excused 0
 set heading ""
 foreach line [split [sta::redirect_string_end] "\n"] {
-  if {[regexp {^\s+(\S+)/([^/\s]+)$} $line -> inst_name pin_name]
-      || [regexp {^\s+([^/\s]+)$} $line -> pin_name]} {
-    set name [expr {[info exists inst_name] ? "$inst_name/$pin_name" : $pin_name}]
-    if {([info exists inst_name] && [behind_held_gate $block $inst_name]) || [fed_by_held_gates $block $name]} {
-      unset -nocomplain inst_name
-      incr excused
-      continue
-    }
-    unset -nocomplain inst_name
+  if {[regexp {^\s+\S+$} $line]} {
     if {$heading ne ""} {
       lappend findings $heading
       set heading ""
@@ -92,9 +38,6 @@ foreach line [split [sta::redirect_string_end] "\n"] {
       set heading ""
     }
   }
-}
-if {$excused} {
-  puts "check: note $mode has $excused register pins or ports behind or fed from a clock gate held open, untimed by OpenSTA"
 }
 if {![llength $findings]} {
   puts "check: $mode check_setup is clean"
@@ -114,12 +57,7 @@ if {"unconstrained" in [sta::path_group_names]} {
     if {[get_property $pin is_clock]} {
       continue
     }
-    set name [get_full_name $pin]
-    set slash [string last / $name]
-    if {$slash > 0 && ([behind_held_gate $block [string range $name 0 $slash-1]] || [fed_by_held_gates $block $name])} {
-      continue
-    }
-    lappend unconstrained $name
+    lappend unconstrained [get_full_name $pin]
   }
 }
 if {![llength $unconstrained]} {

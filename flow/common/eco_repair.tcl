@@ -22,35 +22,21 @@ if {$mode eq "shift"} {
 set corner $eco_corners
 define_corners {*}$eco_corners
 
-# Copy the sequential views without the condition on the clock gates' falling arc
-# OpenSTA passes no clock edge through an ICG whose SE is held at 1, so in shift mode, where test_mode
-# holds every SE, the gated registers drop out of the SDC's mean clock arrival. The port budgets then
-# counted from a register of the ungated tree, 4 ps later than sign-off's at FF, and the session read
-# the partition's input-port hold 4 ps better than sign-off (release-1.0b).
+# Read the views of each corner
+# The clock gates' views are those of every own timing session (flow/common/gate_views.tcl). With the
+# kit's own, the gated registers dropped out of the SDC's mean clock arrival in shift mode, and the
+# session read the partition's input-port hold 4 ps better than sign-off (release-1.0b).
 set platform_dir $::env(PLATFORM_DIR)
 set lib_dir $platform_dir/lib/NLDM
-set eco_lib_dir $::env(BUILD)/eco_liberty
-file mkdir $eco_lib_dir
 source $platform_dir/liberty_suppressions.tcl
+source flow/common/gate_views.tcl
 foreach corner_name $eco_corners {
   foreach vt $::env(VT_LIST) {
     foreach group {AO OA SIMPLE} {
       read_liberty -corner $corner_name $lib_dir/asap7sc7p5t_${group}_${vt}_${corner_name}_nldm_211120.lib.gz
     }
     read_liberty -corner $corner_name $lib_dir/asap7sc7p5t_INVBUF_${vt}_${corner_name}_nldm_220122.lib.gz
-    set seq_name asap7sc7p5t_SEQ_${vt}_${corner_name}_nldm_220123.lib
-    set file [open $lib_dir/$seq_name]
-    set text [read $file]
-    close $file
-    set gates [regsub -all {(timing_type : combinational_fall;\s*)when : "\(ENA\) \+ \(!ENA \* SE\)";} \
-      $text {\1} text]
-    if {$gates == 0} {
-      error "eco: no clock-gate condition found in $seq_name"
-    }
-    set file [open $eco_lib_dir/$seq_name w]
-    puts -nonewline $file $text
-    close $file
-    read_liberty -corner $corner_name $eco_lib_dir/$seq_name
+    read_gate_liberty $lib_dir/asap7sc7p5t_SEQ_${vt}_${corner_name}_nldm_220123.lib -corner $corner_name
   }
 }
 source flow/$level/settings.tcl
@@ -153,6 +139,9 @@ set signatures_before [net_signatures $block]
 set report [open $::env(REPORT) w]
 puts $report "ECO of $level in $mode mode on [file tail $::env(IN_DB)]"
 puts $report "margins: setup $eco_setup_margin_ps ps, hold $eco_hold_margin_ps ps"
+lassign [gated_register_counts] gated timed
+puts $report "registers behind clock gates: $gated, timed in $mode mode: $timed"
+puts "eco: $mode mode times $timed of $gated registers behind clock gates"
 set before [dict create]
 foreach corner_name {SS FF} {
   if {$corner_name ni $eco_corners} {

@@ -14,13 +14,14 @@ if {![info exists ::env(IN_DB)] || [file extension $::env(IN_DB)] ne ".odb"} {
 
 # Read the Liberty views of the corner
 source $platform_dir/liberty_suppressions.tcl
+source flow/common/gate_views.tcl
 set lib_dir $platform_dir/lib/NLDM
 foreach vt $::env(VT_LIST) {
   foreach group {AO OA SIMPLE} {
     read_liberty $lib_dir/asap7sc7p5t_${group}_${vt}_${corner}_nldm_211120.lib.gz
   }
   read_liberty $lib_dir/asap7sc7p5t_INVBUF_${vt}_${corner}_nldm_220122.lib.gz
-  read_liberty $lib_dir/asap7sc7p5t_SEQ_${vt}_${corner}_nldm_220123.lib
+  read_gate_liberty $lib_dir/asap7sc7p5t_SEQ_${vt}_${corner}_nldm_220123.lib
 }
 
 # Read macro and partition views

@@ -40,6 +40,8 @@ foreach pin [all_registers -clock_pins] {
 }
 puts "$check: [llength [all_registers -clock_pins]] register and macro clock pins,\
   [llength $unclocked] without a clock"
+lassign [gated_register_counts] gated timed
+puts "$check: $mode mode times $timed of $gated registers behind clock gates"
 
 # Name the part of the hierarchy that a pin belongs to
 proc part_of {pin_name} {
@@ -60,10 +62,14 @@ if {![dict size $latencies]} {
 if {[llength $unclocked]} {
   lappend failures "[llength $unclocked] sinks reached by no clock, such as [lrange $unclocked 0 2]"
 }
+if {$timed < $gated} {
+  lappend failures "[expr {$gated - $timed}] registers behind clock gates reached by no clock edge"
+}
 set summary {}
 set report [open $report_file w]
 puts $report "Clock insertion delay and skew of $level across the hierarchy, corner $corner, $mode mode, times in ps"
 puts $report "Written by scripts/checks/clock_tree.tcl from $netlist"
+puts $report "Registers behind clock gates: $gated, timed in $mode mode: $timed"
 puts $report ""
 puts $report [format "%-8s %7s %8s %8s %8s %8s %10s %6s" clock sinks earliest mean latest skew "limit" result]
 foreach clock [lsort [dict keys $latencies]] {

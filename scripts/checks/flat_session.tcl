@@ -45,12 +45,13 @@ if {[llength $partitions]} {
 
 # Read the cell views of the corner
 suppress_msg 1212
+source [file join [file dirname [info script]] ../../flow/common/gate_views.tcl]
 foreach vt [setting VT_LIST "LVT RVT SLVT"] {
   foreach group {AO OA SIMPLE} {
     read_liberty $platform_dir/lib/NLDM/asap7sc7p5t_${group}_${vt}_${corner}_nldm_211120.lib.gz
   }
   read_liberty $platform_dir/lib/NLDM/asap7sc7p5t_INVBUF_${vt}_${corner}_nldm_220122.lib.gz
-  read_liberty $platform_dir/lib/NLDM/asap7sc7p5t_SEQ_${vt}_${corner}_nldm_220123.lib
+  read_gate_liberty $platform_dir/lib/NLDM/asap7sc7p5t_SEQ_${vt}_${corner}_nldm_220123.lib
 }
 
 # Read the macros' typical views

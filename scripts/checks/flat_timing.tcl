@@ -10,25 +10,15 @@ source scripts/checks/flat_session.tcl
 
 set report_file [setting REPORT build/checks/$level/flat_timing_${mode}_$corner.rpt]
 
-# Let the clock through the gates in shift mode
-# OpenSTA passes no rising edge through an ICG whose SE is held at 1, as test_mode holds it in shift,
-# and would leave every gated register untimed. SE is set to 0 at the gates instead; the free enable
-# then keeps the gate's CLK to GCLK arc, which is the path the open gate takes.
-if {$mode eq "shift"} {
-  set gates [get_cells -hierarchical -quiet -filter "ref_name =~ ICG*"]
-  if {[llength $gates]} {
-    set_case_analysis 0 [get_pins -of_objects $gates -filter "lib_pin_name == SE"]
-  }
-  puts "$check: [llength $gates] clock gates held open for shift"
-}
-
-# Count registers that no clock reaches
+# Count registers that no clock reaches, and those behind gates that no edge reaches
 set unclocked 0
 foreach pin [all_registers -clock_pins] {
   if {![llength [get_property $pin clocks]]} {
     incr unclocked
   }
 }
+lassign [gated_register_counts] gated timed
+puts "$check: $mode mode times $timed of $gated registers behind clock gates"
 
 # Give the worst slack, the total negative slack and the failing endpoints of a group
 # Each search frees the path ends of the one before, so the worst slack is read first.
@@ -53,6 +43,7 @@ set failures {}
 set report [open $report_file w]
 puts $report "Flat timing of $level with its partitions, $mode mode, corner $corner, times in ps"
 puts $report "Written by scripts/checks/flat_timing.tcl from $netlist and $sdc_file"
+puts $report "Registers behind clock gates: $gated, timed in $mode mode: $timed"
 puts $report ""
 puts $report [format "%-12s %9s %11s %6s %9s %11s %6s" group setup_wns setup_tns fails hold_wns hold_tns fails]
 foreach group [lsort [sta::path_group_names]] {
@@ -99,6 +90,9 @@ if {[llength $enable_pins]} {
 
 if {$unclocked} {
   lappend failures "$unclocked register clock pins reached by no clock"
+}
+if {$timed < $gated} {
+  lappend failures "[expr {$gated - $timed}] registers behind clock gates reached by no clock edge"
 }
 if {![llength [find_timing_paths -path_delay max -group_path_count 1]]} {
   lappend failures "no path is timed"

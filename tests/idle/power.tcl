@@ -43,6 +43,10 @@ if {$total == 0 || $annotated < 0.95 * $total} {
   stop "the simulation annotates too few pins, $annotated of $total"
 }
 
+# Count registers behind clock gates that the session times
+lassign [gated_register_counts] gated timed
+puts "$check: $mode mode times $timed of $gated registers behind clock gates"
+
 # Check that every gate passes on the simulated clock
 # A gate that the activity search does not reach would be priced as open.
 set priced_open 0
