@@ -129,14 +129,31 @@ adopt_fenced_cells cts
 detailed_placement
 estimate_parasitics -placement
 
+# Tell whether a clock net lies behind a clock gate
+proc behind_gate {net} {
+  while {[set driver [$net getFirstOutput]] ne "NULL"} {
+    set inst [$driver getInst]
+    if {[string match ICG* [[$inst getMaster] getName]]} {
+      return 1
+    }
+    set input [$inst findITerm A]
+    if {$input eq "NULL" || [set net [$input getNet]] eq "NULL"} {
+      return 0
+    }
+  }
+  return 0
+}
+
 # Give each SRAM clock pin a leaf buffer of its own beside the nearest leaf of its clock
 # A leaf net is one that a clock buffer drives and that reaches a register's clock pin. The new buffer
 # hangs on the same net as that leaf's buffer, so the SRAM is clocked with the leaf's flops. A pin of
-# 25 fF on the leaf net itself made that leaf's flops up to 100 ps late.
+# 25 fF on the leaf net itself made that leaf's flops up to 100 ps late. Leaves behind a gate are
+# left out, or the SRAM would be clocked only when that gate opens (u_buf9 under a gate of u_pair4
+# in run rel11-cts).
 set leaves {}
 foreach net [$block getNets] {
   set driver [$net getFirstOutput]
-  if {$driver eq "NULL" || [[[$driver getInst] getMaster] getName] ni $clock_buffers} {
+  if {$driver eq "NULL" || [[[$driver getInst] getMaster] getName] ni $clock_buffers || [behind_gate $net]} {
     continue
   }
   foreach iterm [$net getITerms] {
@@ -246,9 +263,22 @@ proc branch_sinks {head} {
 }
 
 # Give a pin's late arrival at SS in ps, or nothing for a pin that no clock reaches
+# Falling-edge flops are measured on the fall, less half a period. At SS it comes 20 to 30 ps after
+# the rise, and measured on the rise their banks took a delay buffer too many (run rel11-cts).
 proc late_arrival {pin_name} {
-  set arrival [get_property [get_pins $pin_name] arrival_max_rise]
-  return [expr {[string is double -strict $arrival] && abs($arrival) < 1e5 ? $arrival : ""}]
+  set pin [get_pins $pin_name]
+  set edge rise
+  set offset 0.0
+  if {[regexp {^(SDFL|DFFL|DLL)} [get_property [get_cells -of_objects $pin] ref_name]]} {
+    set clocks [get_property $pin clocks]
+    if {![llength $clocks]} {
+      return ""
+    }
+    set edge fall
+    set offset [expr {[get_property [lindex $clocks 0] period] / 2.0}]
+  }
+  set arrival [get_property $pin arrival_max_$edge]
+  return [expr {[string is double -strict $arrival] && abs($arrival) < 1e5 ? $arrival - $offset : ""}]
 }
 
 proc mean {values} {
@@ -333,7 +363,7 @@ dict for {clock target} $targets {
 # Delay the early branches of each register tree
 # The register trees spread over 150 ps at SS even with the gates lifted (run rel11-cts), the latest
 # being wide ungated banks such as the reference delay line. Each branch head whose sinks arrive more
-# than a delay buffer ahead of the latest heads' level gets delay buffers at its input, beside it.
+# than half a delay buffer ahead of the latest heads' level gets delay buffers at its input, beside it.
 # Lifting the late heads instead made the spread worse, since the estimate leaves out the longer wire
 # from the buffer above, while a delay buffer beside a head adds a known delay.
 set heads {}
@@ -383,7 +413,7 @@ dict for {clock entries} $head_means {
   set level [lindex $means [expr {int(0.95 * ([llength $means] - 1))}]]
   foreach entry $entries {
     lassign $entry head input head_mean
-    set count [expr {int(($level - $head_mean) / $clock_delay_step_ps)}]
+    set count [expr {round(($level - $head_mean) / $clock_delay_step_ps)}]
     lassign [$head getLocation] x y
     for {set i 0} {$i < $count} {incr i} {
       insert_buffer -buffer_cell $clock_delay_buffer -load_pins [get_pins "[$head getName]/$input"] \

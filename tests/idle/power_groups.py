@@ -45,6 +45,30 @@ def clock_pin_energy(paths):
     return energy
 
 
+def cell_areas(paths):
+    """Area of every cell in the given Liberty views, in um2."""
+    areas = {}
+    for path in paths:
+        text = (gzip.open if path.endswith(".gz") else open)(path, "rt").read()
+        for match in re.finditer(r"\bcell\s*\(\s*\"?(\w+)\"?\s*\)\s*\{\s*area\s*:\s*([\d.]+)", text):
+            areas[match.group(1)] = float(match.group(2))
+    if not areas:
+        fail("the cell Liberty views give no area")
+    return areas
+
+
+def clock_part(instance, cell):
+    """Part of the clock network that a clock cell belongs to, from its master and its name."""
+    local = instance.rpartition("/")[2]
+    if cell.startswith("ICG"):
+        return "clock gates"
+    if re.search(r"_delay\d+$", local):
+        return "delay buffers"
+    if re.search(r"_buffer$", local):
+        return "macro and partition pin buffers"
+    return "tree buffers and inverters"
+
+
 def read_groups(path):
     groups = {}
     for line in open(path):
@@ -77,6 +101,8 @@ def main():
     parser.add_argument("--level", default="top", help="name of the level whose cells have no prefix")
     parser.add_argument("--units", type=int, default=40)
     parser.add_argument("--fold", action="store_true", help="add up units that differ only in their number")
+    parser.add_argument("--cell-liberty", nargs="*", default=[],
+                        help="cell Liberty views, for the clock network by part with its area")
     arguments = parser.parse_args()
 
     groups = read_groups(arguments.groups) if arguments.groups else {}
@@ -84,6 +110,7 @@ def main():
     totals = collections.defaultdict(collections.Counter)
     units = collections.defaultdict(lambda: collections.defaultdict(collections.Counter))
     macros = []
+    parts = collections.defaultdict(collections.Counter)
     rows = 0
     with open(arguments.instances) as table:
         header = table.readline().rstrip("\n").split("\t")
@@ -123,6 +150,10 @@ def main():
                 macros.append((instance, cell, clock, internal - clock + switching, leakage, pins))
             elif group == "clock":
                 shares["clock network"] = internal + switching
+                part = parts[(level, clock_part(instance, cell))]
+                part["count"] += 1
+                part["power"] += internal + switching + leakage
+                part[cell] += 1
             elif group == "sequential":
                 shares["registers"] = internal + switching
             else:
@@ -163,6 +194,18 @@ def main():
         if rest:
             print(f"{f'{len(ranked) - arguments.units} more':28} "
                   + " ".join(f"{rest[g] * 1e3:8.3f}" for g in GROUPS) + f" {sum(rest.values()) * 1e3:8.3f}")
+
+    # print the clock network by part
+    if arguments.cell_liberty:
+        areas = cell_areas(arguments.cell_liberty)
+        print()
+        print(f"{'clock network by part':36} {'level':10} {'cells':>7} {'area um2':>9} {'mW':>8}")
+        for (level, part), counts in sorted(parts.items(), key=lambda item: (item[0][0] != arguments.level, item[0])):
+            missing = [cell for cell in counts if cell not in ("count", "power") and cell not in areas]
+            if missing:
+                fail(f"no area for {missing[:3]} in the cell Liberty views")
+            area = sum(areas[cell] * number for cell, number in counts.items() if cell not in ("count", "power"))
+            print(f"{part:36} {level:10} {counts['count']:7d} {area:9.1f} {counts['power'] * 1e3:8.3f}")
 
     # print the macros
     if macros:
