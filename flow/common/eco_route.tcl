@@ -88,20 +88,30 @@ if {[llength $to_route]} {
   # top that its own full run had left clean, and its later passes never clear them (11 passes in a
   # trial). Each is a clock net closer than its tree rule's 0.036 um to a rail, a wire or a buffer on
   # M1 or M2, and no closer than the kit allows. Sign-off's routing and DRC checks judge the result.
-  detailed_route -output_drc $::env(BUILD)/reports/eco_route_drc.rpt -verbose 1 \
-    -droute_end_iter 3
-  set violations [detailed_route_num_drvs]
+  # Route every net again where the router stops on a pin without an access point
+  # It stopped so (DRT-1231) on the SE pin of a flop far from any change in the partition's release
+  # build of release 1.1. Removing that flop's wires and routing again left markers between signal
+  # nets, so the whole level is routed again instead, as below.
+  set stopped [catch {detailed_route -output_drc $::env(BUILD)/reports/eco_route_drc.rpt -verbose 1 \
+    -droute_end_iter 3} message]
+  if {$stopped} {
+    puts "eco_route: the router stopped ($message)"
+    puts $report "incremental routing stopped: $message"
+    set nets {}
+  } else {
+    set violations [detailed_route_num_drvs]
 
-  # Route every net again where a marker between signal nets is left
-  # A short or spacing marker between plain signal nets is a real fault, which the incremental
-  # passes can leave: on the partition a new hold buffer's output pin lay under the wire of a net
-  # that kept its wires. Routing the nets of the marker once more gave the same short, and a run into
-  # the router's repair passes took ten minutes a pass. Every net then gets its guides back and loses
-  # its wires, and the router routes the whole level from its guides, as the route stage does.
-  set nets [signal_violation_nets $block $::env(BUILD)/reports/eco_route_drc.rpt]
-  puts "eco_route: [llength $nets] signal nets in markers that no clock rule explains"
-  puts $report "signal nets in markers after the incremental passes: [llength $nets]: [lmap net $nets {$net getName}]"
-  if {[llength $nets]} {
+    # Route every net again where a marker between signal nets is left
+    # A short or spacing marker between plain signal nets is a real fault, which the incremental
+    # passes can leave: on the partition a new hold buffer's output pin lay under the wire of a net
+    # that kept its wires. Routing the nets of the marker once more gave the same short, and a run into
+    # the router's repair passes took ten minutes a pass. Every net then gets its guides back and loses
+    # its wires, and the router routes the whole level from its guides, as the route stage does.
+    set nets [signal_violation_nets $block $::env(BUILD)/reports/eco_route_drc.rpt]
+    puts "eco_route: [llength $nets] signal nets in markers that no clock rule explains"
+    puts $report "signal nets in markers after the incremental passes: [llength $nets]: [lmap net $nets {$net getName}]"
+  }
+  if {$stopped || [llength $nets]} {
     foreach net [$block getNets] {
       if {[$net isSpecial] || [$net getSigType] in {POWER GROUND}} {
         continue
