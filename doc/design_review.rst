@@ -273,6 +273,44 @@ the fault, the flow run or check that covers it (see ``runs/README.rst``).
        side. Where a marker between signal nets is still left, the ECO route
        routes the whole level again from its guides.
      - run rel11-chan (ECO stage run again, sign-off's routing and LVS)
+   * - 28
+     - The project's own timing sessions treated the kit's clock gate three
+       ways. The ECO read a copy of the sequential views without the
+       condition on the gate's falling arc, the flat timing check set SE to 0
+       at every gate in shift mode, and the constraint check excused the
+       register pins and output ports that held gates feed, so those were
+       never checked in shift mode.
+     - medium
+     - Every own timing session (flow stages, constraint check, ECO, flat
+       timing, insertion and skew, idle power) reads the one copy that
+       ``flow/common/gate_views.tcl`` writes, as sign-off treats the gate.
+       The excuse is gone, and each check reports the registers behind gates
+       that it times in its mode and fails if any is untimed.
+     - ``make ci-flow``: the constraint check passes on the partition with
+       4,092 of 4,092 gated registers timed in shift mode, and fails on a
+       shift SDC that leaves ``obs_valid`` without an output delay; flat
+       timing and the ECO of run rel11-release
+   * - 29
+     - The top's clock tree hung the gate of SRAM ``u_buf9`` on a leaf
+       behind ``u_pair4``'s address gate, so the SRAM would have been clocked
+       only while ``u_pair4`` addressed. The balancing also read falling-edge
+       banks on the rise, 20 to 30 ps ahead of their active edge at SS.
+     - high
+     - SRAM pins and their gates are hung only on leaves of the ungated
+       trees, falling-edge flops are measured on the fall less half a
+       period, and delay-buffer counts are rounded to the nearest.
+     - trial on run rel11-cts's placement (``clk_dfe`` 445 to 531 ps at
+       global route against 448 to 544); run rel11-release, sign-off's
+       equivalence and gate-level checks and the flat clock tree check
+   * - 30
+     - The partition's ECO route stopped with DRT-1231 on the SE pin of a
+       flop far from any change. Removing that flop's wires and routing
+       again left markers between six signal nets.
+     - medium
+     - The ECO route takes the full route of the level from its saved
+       guides whenever the router stops, as it already did for markers
+       between signal nets.
+     - run rel11-release (the partition's ECO stage)
 
 The review also checked and found to hold the sample rates, the word layouts
 against the macro widths, the macro sizes against their LEFs, the port budgets,
