@@ -137,7 +137,7 @@ $(eval $(call openroad_stage,dpdc_chan,global_route,build/dpdc_chan/4_cts.odb,bu
 $(eval $(call openroad_stage,dpdc_chan,shift_hold,build/dpdc_chan/5_1_global_route.odb,build/dpdc_chan/5_2_shift_hold.odb,\
   $(CHAN_TIMING) flow/common/load_corners.tcl flow/common/scan_chains.tcl constraints/dpdc_chan.shift.sdc))
 $(eval $(call openroad_stage,dpdc_chan,route,build/dpdc_chan/5_2_shift_hold.odb,build/dpdc_chan/5_route.odb))
-$(eval $(call eco_stages,dpdc_chan))
+$(eval $(call eco_stages,dpdc_chan,flow/dpdc_chan/eco.tcl))
 $(eval $(call openroad_stage,dpdc_chan,final,build/dpdc_chan/5_5_eco.odb,build/dpdc_chan/6_final.odb))
 
 # Routing runs take more threads, and only for themselves

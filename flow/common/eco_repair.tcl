@@ -40,6 +40,9 @@ foreach corner_name $eco_corners {
   }
 }
 source flow/$level/settings.tcl
+if {[file exists flow/$level/eco.tcl]} {
+  source flow/$level/eco.tcl
+}
 if {$level eq "dpdc_top"} {
   source flow/dpdc_top/fences.tcl
   # The SRAMs have a typical view only, which serves both corners.
