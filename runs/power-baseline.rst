@@ -317,6 +317,12 @@ references pass through it) and the clock trees (5.2 mW). A partition drops from
 trees (0.46 mW), the input and configuration registers with the NCO (0.38 mW) and 0.24 mW of logic
 that the noise on ``orx_word`` toggles.
 
+The idle power was measured again on the same netlists once every own timing session read the clock
+gates' views as sign-off does (``flow/common/gate_views.tcl``, review row 28), with the script of
+commit 5ee784c: 57.118 mW against 57.12 mW. The groups moved by 0.03 mW at most (clock network
+7.26 mW against 7.28, logic 2.35 against 2.32); the cause was not traced. That session times all
+15,436 registers behind the gates of release-1.0b's partitions.
+
 This is not the figure of sign-off's power check. That check adds the 26.4 mW that the limits give
 the macros for IR analysis and prices each partition from its own run, and neither is done here.
 
@@ -336,4 +342,4 @@ Notes and what was not checked
 - Verilator can build the netlist testbench (``SIM=verilator``, 23 minutes to build, the same
   counts), but its SAIF counts from time zero rather than from the window, so the activity dump
   is taken with Icarus only.
-- Release 1.1 has no netlists yet, so neither netlist target has been run on it.
+- Release 1.1 is measured with the same script in run rel11-release.
