@@ -316,6 +316,7 @@ dict for {clock values} $ungated_arrivals {
 
 # Lift the gates
 set lifted 0
+set lifts {}
 foreach head $gates {
   set input [expr {[string match ICG* [[$head getMaster] getName]] ? "CLK" : "A"}]
   set input_pin "[$head getName]/$input"
@@ -349,13 +350,32 @@ foreach head $gates {
     }
   }
   if {$best_net ne [[$head findITerm $input] getNet]} {
+    set original [[$head findITerm $input] getNet]
     [$head findITerm $input] disconnect
     [$head findITerm $input] connect $best_net
+    lappend lifts [list $head $input $original $late [dict get $targets [get_name $clocks]]]
     incr lifted
   }
 }
 estimate_parasitics -placement
 puts "cts: $lifted of [llength $gates] clock gates lifted toward the ungated registers' mean"
+
+# Take back each lift that left the gate's flops further from the mean
+# The gain is read at the input of the buffer above, which leaves out the wire from that buffer to
+# the gate. On u_scheduler's weight gates that wire took 126 ps, and their flops became the latest
+# of clk_dfe (release build of release 1.1).
+set reverted 0
+foreach lift $lifts {
+  lassign $lift head input original late target
+  set now [mean [lmap pin_name [branch_sinks $head] {late_arrival $pin_name}]]
+  if {$now ne "" && abs($now - $target) > abs($late)} {
+    [$head findITerm $input] disconnect
+    [$head findITerm $input] connect $original
+    incr reverted
+  }
+}
+estimate_parasitics -placement
+puts "cts: $reverted of $lifted lifts taken back"
 dict for {clock target} $targets {
   puts [format "cts: %s ungated registers at %.0f ps at SS before the lift" $clock $target]
 }
