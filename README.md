@@ -25,24 +25,24 @@ and what is open.
 |---|---|---|---|
 | capture rate, `FIGURE capture_cycles` | at most 256 `clk_dfe` cycles | 256 | 256 (bench, RTL, run rel11-rtl) |
 | observed path, ORx port register to FIFO write | at most 36 `clk_orx` cycles | 26 register stages | 26, unchanged |
-| ROT_STAGES | 12 to 16, nearest 24,000 cells | 12 (25,956 cells) | 12 (27,098 cells, run rel11-chan) |
-| partition setup at SS, `clk_orx` | >= 0 ps | +10.1 ps | +13.4 ps (the rotator's first micro-rotation, run rel11-chan) |
-| partition hold, every mode and corner | >= 0 ps | +8.0 ps (shift, FF) | +4.2 ps (shift, FF, `cfg_fcw[31]` to its input register, run rel11-chan) |
+| ROT_STAGES | 12 to 16, nearest 24,000 cells | 12 (25,956 cells) | 12 (27,098 cells, run rel11-release) |
+| partition setup at SS, `clk_orx` | >= 0 ps | +10.1 ps | +22.3 ps (the rotator's first micro-rotation, run rel11-release) |
+| partition hold, every mode and corner | >= 0 ps | +8.0 ps (shift, FF) | +1.5 ps (shift, FF, `obs_pop` to its input register, run rel11-release) |
 | top setup at SS | >= 0 ps | +88.7 ps (`orx_data[17]` to its port register) | not run |
 | top hold, every mode and corner | >= 0 ps | func +6.9 ps, shift +4.7 ps (both at FF) | not run |
 | flat timing, both levels in one session | setup and hold >= 0 ps | met in both modes at SS, TT and FF; worst setup +10.1 ps, worst hold +4.7 ps | not run |
-| insertion delay, `clk_orx`, `clk_dfe`, flat | at most 595 ps | 429.2 ps (`clk_orx`, SS) | not run; top's own sinks at most 524 ps at the clock tree stage (rel11-cts) |
-| skew per domain, flat | within 100 ps | 56.0 ps `clk_dfe`, 55.3 ps `clk_orx`, 12.2 ps `hclk` (SS) | not run; 82.5, 23.9 and 20.5 ps at the top's clock tree stage (rel11-cts) |
-| hold buffers | under 10% of cell area | 1.43% partition, 6.59% top | 1.25% partition (run rel11-chan) |
-| SLVT cells | at most 35% | 10.4% partition, 1.78% top | 13.5% partition (run rel11-chan) |
+| insertion delay, `clk_orx`, `clk_dfe`, flat | at most 595 ps | 429.2 ps (`clk_orx`, SS) | not run yet; top's own `clk_dfe` sinks at most 531 ps at global route (rel11-release) |
+| skew per domain, flat | within 100 ps | 56.0 ps `clk_dfe`, 55.3 ps `clk_orx`, 12.2 ps `hclk` (SS) | not run yet; 85, 32 and 22 ps on the top's own sinks at global route (rel11-release) |
+| hold buffers | under 10% of cell area | 1.43% partition, 6.59% top | 1.34% partition (run rel11-release) |
+| SLVT cells | at most 35% | 10.4% partition, 1.78% top | 13.5% partition (run rel11-release) |
 | die area, frozen outline | at most 6,927 um2 partition, 113,768 um2 top | 6,926.7 um2; 113,767.7 um2 | 6,926.7 um2 partition; top outline unchanged |
-| utilization at the floorplan | 58% partition, 52% top at the start | 58.0% and 51.9% | 59.8% and 52.8% (rel11-chan, rel11-cts) |
+| utilization at the floorplan | 58% partition, 52% top at the start | 58.0% and 51.9% | 59.8% and 52.8% (run rel11-release) |
 | routing layers | partition M1 to M5, top to M7 | partition M2 to M5, top M2 to M7, no rule broken | partition as before, no rule broken |
-| static IR drop | 1% partition, 2% top | 0.29% partition; top 1.16% VDD and 1.17% VSS | 0.16% VDD, 0.15% VSS partition |
-| power, sustained workload (sign-off) | top at most 60 mW, partition below 1.71 mW | 1.71 mW a partition, 85.1 mW the top | 0.87 mW a partition; top not run |
+| static IR drop | 1% partition, 2% top | 0.29% partition; top 1.16% VDD and 1.17% VSS | 0.16% VDD, 0.15% VSS partition (run rel11-release) |
+| power, sustained workload (sign-off) | top at most 60 mW, partition below 1.71 mW | 1.71 mW a partition, 85.1 mW the top | 0.87 mW a partition (run rel11-release); top not run |
 | registers clocked in an idle channel | at most 32 | 256 (netlist), 259 (RTL) | 23 (RTL), each listed in the specification |
 | idle power of the block, own script | reported before and after | 57.1 mW (run power-baseline) | not run, since it needs the routed top |
-| DRC and LVS | clean | clean at both levels | clean at the partition (rel11-chan) |
+| DRC and LVS | clean | clean at both levels | clean at the partition (run rel11-release) |
 | coverage | 90% lines and branches | top 99.8% lines, 99.7% branches; partition 100% | top 99.5% and 99.5%; partition 100% (rel11-rtl) |
 | mutants | 85% all, 70% control | top 90% and 85%; partition 93% and 85% | top 90% and 85%; partition 93% and 80% (rel11-rtl) |
 
@@ -63,19 +63,18 @@ channels, review row 16 and the power report of release-1.0b. The new RTL freeze
 commit 9d8614b, the commit of the first full pass of the new RTL through the partition and the
 top's clock tree.
 
-Signed off: `dpdc_chan` (SIGNOFF PASS, 27 checks, and SIGNOFF PASS under `--release`, 28 checks, run rel11-chan). Not signed off: `dpdc_top`, which has not been
-routed with the release 1.1 RTL. Run rel11-cts took it to global route, with no overflow, setup
-+133 ps and `clk_dfe` spread over 96 ps at SS there, after the gates had first spread `clk_dfe` over
-150 ps at its clock tree and the flow was corrected. The top's sign-off, its power on the
-sustained workload (target at most 60 mW), the flat timing, insertion and skew across the
-hierarchy, the idle power after the change and the scan and hand-off checks of the top are
-therefore open, and `signoff/pending` lists them. No `make signoff` from a fresh clone was run for
-release 1.1. The partition's figures come from its build of run rel11-chan, made by the Makefile's
-stages in one build folder that began empty, with its ECO stage run again, on the flow of commit
-63e49dc, after the ECO placement was corrected.
+Release 1.1 is built by run rel11-release, a build of the Makefile's stages in a fresh clone from an
+empty `build/`, taken stage by stage to global route and then through `make signoff
+SIGNOFF_ARGS=--record`; `runs/README.rst` names the commit of each stage. Signed off:
+`dpdc_chan` (SIGNOFF PASS, 26 checks, and SIGNOFF PASS under `--release` from the project's root,
+run rel11-release). The top of that build is being routed: its clock tree and global route are
+done (no overflow, setup +180 ps on `clk_orx`, `clk_dfe` 446 to 531 ps at SS on the global router's
+estimate). Its sign-off, its power on the sustained workload (target at most 60 mW), the flat
+timing, insertion and skew across the hierarchy, the idle power after the change and the scan,
+hand-off and idle netlist checks of the top are open until that build ends.
 
 Power of the partition on the sustained workload, from sign-off: 0.87 mW against 1.71 mW in
-release 1.0. An idle partition clocks 23 registers (7 on `clk_orx`, 16 on `clk_dfe`), against 259,
+release 1.0 (run rel11-release). An idle partition clocks 23 registers (7 on `clk_orx`, 16 on `clk_dfe`), against 259,
 and the idle clock-edge check (`make check-idle`) shows every one of the 145 gates of the RTL
 closed in an idle window. The idle top still clocks 4,679 registers of 9,212, most of them the
 falling-edge SRAM input registers, which load under an enable on the free clock, and the fixed
