@@ -763,21 +763,23 @@ what it clocks. What changes for you is the following.
   is an ICGx3 in the layout, and only in its access cycles, so its read word
   stays at the output between accesses. The insertion limit of 595 ps and the
   skew of 100 ps per domain are measured to the flops and SRAM pins behind the
-  gates. The figures of the routed top of release 1.1 are not available yet.
-  At its clock tree stage its own registers and SRAM pins arrive at 441 to
-  524 ps on ``clk_dfe`` at SS (run rel11-cts). Note that a gate's enable is a
+  gates. The top's tree is balanced with delay buffers ahead of the early
+  branches, and each SRAM and its gate hang on a leaf of the ungated tree.
+  At global route of run rel11-release the top's own registers and SRAM pins
+  arrive at 446 to 531 ps on ``clk_dfe`` at SS. Note that a gate's enable is a
   setup path to the gate's clock pin, which sees the clock ahead of the flops
   behind it. The project's reports list these paths as a class of their own.
 * Scan. ``test_mode`` holds every gate open, so scan shift and capture see
   every flop, and the chains are unchanged in number and order of domains.
   A timer that holds ``test_mode`` at 1 must treat the gates as open. OpenSTA
-  passes no edge through an ``ICG`` whose ``SE`` is held at 1 with the kit's
-  views, so read the shift SDC with ``test_mode`` free, or use views of the
-  gate without the condition on its falling arc, as sign-off does.
+  passes no edge through an ``ICG`` whose ``SE`` or ``ENA`` is held at 1 with
+  the kit's views, so use views of the gate without the condition on its
+  falling arc, as sign-off and every timing session of this project do
+  (``flow/common/gate_views.tcl`` writes such a copy).
 * Partition. ``dpdc_chan`` has one more input, ``ctl_wake``, on its east
   edge, which the top drives. It changes nothing at the block's boundary.
 * Power. A partition draws 0.87 mW on the sustained workload against
-  1.71 mW (run rel11-chan), and an idle channel clocks 23 registers against
+  1.71 mW (run rel11-release), and an idle channel clocks 23 registers against
   256. The top's power of release 1.1 is not measured yet. The baseline of
   release 1.0 by part and group is in ``runs/power-baseline.rst`` (macro clock
   pins 36.4 mW of the 85.1 mW, idle power 57.1 mW).
