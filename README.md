@@ -67,11 +67,13 @@ Release 1.1 is built by run rel11-release, a build of the Makefile's stages in a
 empty `build/`, taken stage by stage to global route and then through `make signoff
 SIGNOFF_ARGS=--record`; `runs/README.rst` names the commit of each stage. Signed off:
 `dpdc_chan` (SIGNOFF PASS, 26 checks, and SIGNOFF PASS under `--release` from the project's root,
-run rel11-release). The top of that build is being routed: its clock tree and global route are
-done (no overflow, setup +180 ps on `clk_orx`, `clk_dfe` 446 to 531 ps at SS on the global router's
-estimate). Its sign-off, its power on the sustained workload (target at most 60 mW), the flat
-timing, insertion and skew across the hierarchy, the idle power after the change and the scan,
-hand-off and idle netlist checks of the top are open until that build ends.
+28 checks, run rel11-release). Not signed off: `dpdc_top`. Its clock tree and global route are done
+in that build (no overflow, setup +180 ps on `clk_orx`, `clk_dfe` 446 to 531 ps at SS on the global
+router's estimate, 8,494 hold buffers after the shift-mode hold stage), but its detailed route was
+still running when the session had to land. The top's sign-off, its power on the sustained
+workload (target at most 60 mW), the flat timing, insertion and skew across the hierarchy, the
+idle power after the change and the scan, hand-off and idle netlist checks of the top are
+therefore open, and `signoff/pending` lists them.
 
 Power of the partition on the sustained workload, from sign-off: 0.87 mW against 1.71 mW in
 release 1.0 (run rel11-release). An idle partition clocks 23 registers (7 on `clk_orx`, 16 on `clk_dfe`), against 259,
@@ -111,17 +113,20 @@ the layout pictures of `runs/img/`.
 ## What is closed and what is open
 
 Closed for release 1.1: the specification, interface and review table with the gates (review rows
-23 to 25); the RTL with its 145 clock gates; the locked testbench, passing unchanged (16 runs,
+23 to 30); the RTL with its 145 clock gates; the locked testbench, passing unchanged (16 runs,
 capture rate 256 cycles); the four-state reset simulation; the idle clock-edge check, which also
-fails as it must with one gate held open; coverage and mutants at their bars; the partition from
-synthesis to signed-off GDS with its hand-off views; the power baseline of release 1.0; the ECO
-stage, which now times the same clock-gate arcs as sign-off and uses one hold margin at both levels;
-one SPEF per level in the hand-off.
+fails as it must with one gate held open; coverage and mutants at their bars; the partition of the
+release build from synthesis to signed-off GDS with its hand-off views and its release run; the
+power baseline of release 1.0; one treatment of the clock gates in every own timing session
+(`flow/common/gate_views.tcl`, review row 28), with the constraint check shown failing on a port
+left without a constraint; the top's clock tree with no SRAM on a gated leaf and its falling-edge
+banks balanced on their edge (review row 29); one SPEF per level in the hand-off.
 
-Open, and listed in `signoff/pending`: the top of release 1.1, from placement to sign-off and its
-release run, with the own checks that need its layout (flat timing, insertion and skew, scan through
-all 20 chains, hand-off views, idle netlist check and idle power). Release 1.0 stays signed off at
-commit 0973bac and is the design that chip integration should take until then.
+Open, and listed in `signoff/pending`: the top of release 1.1, from its detailed route to sign-off
+and its release run, with the own checks that need its layout (flat timing, insertion and skew,
+scan through all 20 chains, hand-off views, hold-buffer and SLVT shares, idle netlist check and
+idle power). Release 1.0 stays signed off at commit 0973bac and is the design that chip integration
+should take until then.
 
 Also noted, and not a sign-off item:
 
@@ -140,8 +145,17 @@ Also noted, and not a sign-off item:
   The bench is locked, so no test was added; both mutation checks still pass their bars.
 - The ECO route's markers are the clock tree rule's doubled spacing, and `runs/eco-markers.rst`
   says why they break no rule of the kit. The ECO places its new cells with a site of room on either
-  side, and where a marker between signal nets is still left, the stage routes the whole level
-  again from its guides.
+  side, and where a marker between signal nets is still left, or the router stops on a pin
+  without an access point, the stage routes the whole level again from its guides. In the release
+  build that full route left three shorts at the partition's east-edge ports, so the partition now
+  repairs hold to 1 ps in its ECO (`flow/dpdc_chan/eco.tcl`), and its signed-off layout is its
+  route stage's, with no hold buffer from the ECO. A full route that leaves shorts is still possible
+  at either level; sign-off's routing, DRC and LVS checks would fail on it.
+- The partition's worst hold is +1.5 ps in shift mode at FF, from the input `obs_pop` to its
+  register (run rel11-release), under the 4 ps that the top's ECO keeps.
+- The top's shift-mode hold stage added 4,626 hold buffers in the release build (8,494 in all
+  before routing, against 5,438 in release 1.0's final top), so the top's hold-buffer share, which
+  must stay under 10%, is the figure to watch once it is routed.
 - The SDC sets no `set_max_transition -clock_path`, so no own clock-slew check is run; sign-off's
   limit of 60 ps at the registers' clock pins applies.
 
