@@ -154,8 +154,10 @@ Also noted, and not a sign-off item:
 - The partition's worst hold is +1.5 ps in shift mode at FF, from the input `obs_pop` to its
   register (run rel11-release), under the 4 ps that the top's ECO keeps.
 - The top's shift-mode hold stage added 4,626 hold buffers in the release build (8,494 in all
-  before routing, against 5,438 in release 1.0's final top), so the top's hold-buffer share, which
-  must stay under 10%, is the figure to watch once it is routed.
+  before routing, against 5,438 in release 1.0's final top). They are 8.28% of the top's cell area
+  there (`scripts/checks/cell_shares.tcl` on the stage's database), under the 10% limit, which is
+  the figure to watch once the top is routed. The clock tree stage added 3,540 of them, against
+  1,237 in release 1.0b.
 - The SDC sets no `set_max_transition -clock_path`, so no own clock-slew check is run; sign-off's
   limit of 60 ps at the registers' clock pins applies.
 
