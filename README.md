@@ -33,8 +33,8 @@ and what is open.
 | flat timing, both levels in one session | setup and hold >= 0 ps | met in both modes at SS, TT and FF; worst setup +10.1 ps, worst hold +4.7 ps | not run |
 | insertion delay, `clk_orx`, `clk_dfe`, flat | at most 595 ps | 429.2 ps (`clk_orx`, SS) | not run yet; top's own `clk_dfe` sinks at most 531 ps at global route (rel11-release) |
 | skew per domain, flat | within 100 ps | 56.0 ps `clk_dfe`, 55.3 ps `clk_orx`, 12.2 ps `hclk` (SS) | not run yet; 85, 32 and 22 ps on the top's own sinks at global route (rel11-release) |
-| hold buffers | under 10% of cell area | 1.43% partition, 6.59% top | 1.34% partition (run rel11-release) |
-| SLVT cells | at most 35% | 10.4% partition, 1.78% top | 13.5% partition (run rel11-release) |
+| hold buffers | under 10% of cell area | 1.43% partition, 6.59% top | 1.34% partition (run rel11-release); top 8.28% before its detailed route |
+| SLVT cells | at most 35% | 10.4% partition, 1.78% top | 13.5% partition (run rel11-release); top 1.57% before its detailed route |
 | die area, frozen outline | at most 6,927 um2 partition, 113,768 um2 top | 6,926.7 um2; 113,767.7 um2 | 6,926.7 um2 partition; top outline unchanged |
 | utilization at the floorplan | 58% partition, 52% top at the start | 58.0% and 51.9% | 59.8% and 52.8% (run rel11-release) |
 | routing layers | partition M1 to M5, top to M7 | partition M2 to M5, top M2 to M7, no rule broken | partition as before, no rule broken |
