@@ -70,7 +70,7 @@ SIGNOFF_ARGS=--record`; `runs/README.rst` names the commit of each stage. Signed
 28 checks, run rel11-release). Not signed off: `dpdc_top`. Its clock tree and global route are done
 in that build (no overflow, setup +180 ps on `clk_orx`, `clk_dfe` 446 to 531 ps at SS on the global
 router's estimate, 8,494 hold buffers after the shift-mode hold stage), but its detailed route was
-still running when the session had to land. The top's sign-off, its power on the sustained
+in its fourth pass when the session had to land. The top's sign-off, its power on the sustained
 workload (target at most 60 mW), the flat timing, insertion and skew across the hierarchy, the
 idle power after the change and the scan, hand-off and idle netlist checks of the top are
 therefore open, and `signoff/pending` lists them.
