@@ -17,8 +17,8 @@ leaf buffers.
 Release 1.0 is the signed-off design. It is rebuilt from commit 0973bac, as the section on release 1.0
 says, and its figures below come from run release-1.0b. Release 1.1 adds clock gating for power and
 is not signed off yet. Its RTL passes the locked testbench unchanged, the four-state run and the
-idle clock-edge check, and its partition is signed off, but the top has been taken only
-to global route with the new RTL. The section on release 1.1 gives its figures
+idle clock-edge check, and its partition is signed off in the release build of run
+rel11-release, but that build had taken the top only into its detailed route. The section on release 1.1 gives its figures
 and what is open.
 
 | target | limit | release 1.0 (release-1.0b) | release 1.1 |
