@@ -492,8 +492,9 @@ specification, section Minimum reset length.
      - ``hclk`` sends the applied configuration again. Firmware must write
        ``RUN`` and the weights again.
    * - ``hresetn``
-     - Clears the ``hclk`` registers, sets the live set and the applied copy
-       to their defaults and clears the interrupt state.
+     - Clears the ``hclk`` registers, sets the live set to its defaults (the
+       applied copy takes them as the resend begins) and clears the interrupt
+       state.
      - The bridge and configuration handshakes return to idle. A capture in
        progress completes.
      - The defaults are sent to the other domains. Transfers sampled at the

@@ -567,7 +567,13 @@ registers, so firmware may write the live registers at any time.
 The transfer is made of two four-phase handshakes with level request and
 acknowledge, each crossing through a two-flop synchronizer. The held copy is
 sampled without a synchronizer, because ``hclk`` keeps it stable for the whole
-transfer.
+transfer and through its own reset: ``hresetn`` leaves the copy as it is, and
+the defaults that it calls for are loaded only where the resend queued by its
+end raises the request, once the acknowledge of any abandoned transfer is seen
+low. That is at least two ``hclk`` cycles (8 ns) after an abandoned request
+fell, and ``clk_dfe``, and ``clk_orx`` through the forwarded request, copy
+within 5.7 ns of that fall. A ``clk_orx`` in reset copies later, in a transfer
+that ends with the configuration not valid.
 
 #. ``hclk`` raises its request once its acknowledge input is low.
 #. ``clk_dfe`` accepts the request only while the scheduler is idle, which
@@ -600,8 +606,8 @@ shadows again after it. If ``clk_dfe`` saw a ``clk_orx`` or ``hclk`` reset
 during a transfer, or ``hclk`` abandoned it, the configuration stays not valid
 until the resend that the end of that reset queued. A ``clk_orx`` reset also
 holds the configuration not valid while ``clk_dfe`` sees it, so no capture
-starts until the resend completes. Note that ``hresetn`` sets the applied copy
-to the defaults, which the resend then loads into both shadows, so after an
+starts until the resend completes. After ``hresetn`` the applied copy takes the
+defaults as the resend begins, and the resend loads them into both shadows, so after an
 ``hclk`` reset the captures run with the defaults until firmware applies its
 set again.
 
@@ -659,14 +665,16 @@ Reset of one domain alone
      - Clears the delay-line pointers, the count, the scheduler (weights, ages,
        ``RUN``), the full bits, the time-stamp table, the ping-pong
        information, the readout, the ``clk_dfe`` shadows and the FIFO read
-       pointers. Macro contents and the DFE port register are kept.
+       pointers. Macro contents, the DFE port register and the readout's read
+       word and error flag, which ``hclk`` may still be sampling, are kept.
      - ``clk_orx`` resets the FIFO write pointers and holds ``ctl_enable`` and
        ``ctl_start`` at 0. ``hclk`` ends a pending bridged access with ERROR,
        answers new bridged accesses with ERROR, masks the capture events, and
        resends the applied copy when the reset ends.
    * - ``hresetn``
-     - Clears every ``hclk`` register, sets the live set and the applied copy
-       to the defaults, and clears the interrupt state.
+     - Clears every ``hclk`` register, sets the live set to the defaults and
+       the applied copy to them as the resend at the reset's end begins, and
+       clears the interrupt state.
      - The bridge and configuration handshakes return to idle. ``clk_dfe`` and
        ``clk_orx`` keep running and a capture in progress completes. The
        defaults are sent when the reset ends.

@@ -70,13 +70,13 @@ reason = "each domain's registered reset level reaches the domains that it talks
 scheme = "qualified"
 from = ["u_ahb_slave.applied_settle", "u_ahb_slave.applied_loop_delay", "u_ahb_slave.applied_tap_latency"]
 to = ["u_config_dfe.settle", "u_config_dfe.loop_delay", "u_config_dfe.tap_latency"]
-reason = "the applied configuration is held in hclk from the request until the acknowledge returns, and clk_dfe copies it only after the request has crossed its synchronizer"
+reason = "the applied configuration is held in hclk from the request until the acknowledge returns, and through hresetn, which loads the defaults only where the resend raises its request, at least two hclk cycles after an abandoned request fell; clk_dfe copies it only in the cycle that starts a relay, after the request has crossed its synchronizer, at most two clk_dfe cycles after the request fell"
 
 [[crossing]]
 scheme = "other"
 from = ["u_ahb_slave.applied_fcw", "u_ahb_slave.applied_phase"]
 to = ["u_orx_ingress.chan_fcw", "u_orx_ingress.chan_phase"]
-reason = "the channel words are held in hclk until both domains acknowledge, and clk_orx copies them only after the request forwarded from clk_dfe has crossed its synchronizer"
+reason = "the channel words are held in hclk until both domains acknowledge, and through hresetn until the resend raises its request (at least 8 ns after an abandoned request fell); clk_orx copies them only after the request forwarded from clk_dfe has crossed its synchronizer, within 5.7 ns of that fall, or after its own reset in a transfer that then ends with the configuration not valid"
 
 [[crossing]]
 scheme = "qualified"
@@ -88,7 +88,7 @@ reason = "the bridged access is held in hclk while the request is high, and clk_
 scheme = "qualified"
 from = ["u_readout.bridge_read_data", "u_readout.bridge_error"]
 to = ["u_ahb_slave.ahb_hrdata", "u_ahb_slave.ahb_hresp", "u_ahb_slave.ahb_hreadyout", "u_ahb_slave.phase"]
-reason = "the read word and error flag are held in clk_dfe while the acknowledge is high, and hclk uses them only after the acknowledge has crossed its synchronizer"
+reason = "the read word and error flag are loaded no later than the edge that raises the acknowledge and have no reset, so they hold from the acknowledge until the next decode, through a clk_dfe reset too; hclk uses them only after the acknowledge has crossed its synchronizer"
 
 [[crossing]]
 scheme = "static"

@@ -91,6 +91,8 @@ module ahb_slave
   logic             local_response;
   logic             bridge_response;
   logic             apply_load;
+  logic             defaults_due;
+  logic             defaults_load;
   logic             access_clk;
   logic             response_clk;
   logic             bridge_clk;
@@ -415,21 +417,37 @@ module ahb_slave
   assign apply_pending = (transfer != TRANSFER_IDLE) || resend_pending;
   assign apply_load = local_write && (local_index == 6'd0) && write_data[0] && !apply_pending;
 
+  // The applied copy has no reset: clk_dfe and clk_orx sample it without a synchronizer, and a transfer that
+  // hresetn abandons can still be relayed after the reset has begun. The defaults that hresetn calls for are
+  // loaded where the resend queued by its end raises the request, once the acknowledge of the abandoned
+  // transfer is seen low.
+  assign defaults_load = rst_n && defaults_due && (transfer == TRANSFER_IDLE) && resend_pending && !apply_seen;
+
+  always_ff @(posedge clk) begin
+    if (!rst_n) begin
+      defaults_due <= 1'b1;
+    end else if (defaults_load) begin
+      defaults_due <= 1'b0;
+    end
+  end
+
+  // The gate is also open during reset and in test mode. The bank keeps its load conditions, so a reset leaves
+  // the copy as it was.
   clock_gate u_apply_gate (
     .clk         (clk),
-    .enable      (apply_load || !rst_n),
+    .enable      (apply_load || defaults_load || !rst_n),
     .test_enable (test_mode),
     .gated_clk   (apply_clk)
   );
 
   always_ff @(posedge apply_clk) begin
-    if (!rst_n) begin
+    if (defaults_load) begin
       applied_fcw <= '0;
       applied_phase <= '0;
       applied_settle <= SETTLE_DEFAULT;
       applied_loop_delay <= LOOP_DELAY_DEFAULT;
       applied_tap_latency <= TAP_LATENCY_DEFAULT;
-    end else if (apply_load) begin
+    end else if (rst_n && apply_load) begin
       applied_fcw <= fcw;
       applied_phase <= phase_offset;
       applied_settle <= settle;

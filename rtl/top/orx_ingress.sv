@@ -93,7 +93,8 @@ module orx_ingress (
     end
   end
 
-  // The applied copy is held by hclk for the whole request, so it is sampled without a synchronizer.
+  // The applied copy is held by hclk while a relay can forward its request, through hresetn too (see the AHB slave),
+  // so it is sampled without a synchronizer.
   assign shadow_load = request_sync && !config_acknowledge;
 
   clock_gate u_shadow_gate (

@@ -133,7 +133,6 @@ module readout (
     if (!rst_n) begin
       state <= READOUT_IDLE;
       bridge_acknowledge <= 1'b0;
-      bridge_error <= 1'b0;
       pair_read_valid <= '0;
       pingpong_read_valid <= 1'b0;
       delay_read_request <= 1'b0;
@@ -157,7 +156,6 @@ module readout (
           end
         end
         READOUT_DECODE: begin
-          bridge_error <= 1'b0;
           wait_count <= '0;
           if (access_write) begin
             state <= READOUT_ACK;
@@ -169,14 +167,12 @@ module readout (
           end else if (region_buffer && buffer_busy) begin
             state <= READOUT_ACK;
             bridge_acknowledge <= 1'b1;
-            bridge_error <= 1'b1;
           end else if (region_buffer) begin
             state <= READOUT_MACRO;
             pair_read_valid <= 8'd1 << buffer_index[3:1];
           end else if (region_pingpong && pingpong_busy) begin
             state <= READOUT_ACK;
             bridge_acknowledge <= 1'b1;
-            bridge_error <= 1'b1;
           end else if (region_pingpong) begin
             state <= READOUT_MACRO;
             pingpong_read_valid <= 1'b1;
@@ -211,6 +207,14 @@ module readout (
           end
         end
       endcase
+    end
+  end
+
+  // The error flag is set in the decode cycle and has no reset: hclk samples it without a synchronizer once it
+  // sees the acknowledge, which it can still see after a clk_dfe reset has cleared the acknowledge here.
+  always_ff @(posedge clk) begin
+    if (rst_n && (state == READOUT_DECODE)) begin
+      bridge_error <= !access_write && (region_buffer ? buffer_busy : (region_pingpong && pingpong_busy));
     end
   end
 
