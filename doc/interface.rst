@@ -221,8 +221,8 @@ The top instantiates it four times without a parameter override.
      - in
      - 32 each
      - ``clk_orx``
-     - frequency word and start phase in 2^-32 turn, static while
-       ``ctl_enable`` is 1
+     - frequency word and start phase in 2^-32 turn, on the port from the
+       cycle before ``ctl_enable`` rises and static while it is 1
    * - ``obs_data``
      - out
      - 32
@@ -237,7 +237,8 @@ The top instantiates it four times without a parameter override.
      - out
      - 1
      - ``clk_dfe``
-     - sticky. A write found the FIFO full since ``ctl_start`` last rose.
+     - sticky. A write found the FIFO full since ``ctl_start`` last rose and
+       since the last reset of either domain.
    * - ``obs_pop``
      - in
      - 1
@@ -269,7 +270,8 @@ The slave takes a transfer when ``ahb_hsel`` and ``ahb_hready`` are 1 and
 ``ahb_htrans`` is NONSEQ or SEQ. IDLE and BUSY transfers get a zero-wait OKAY
 and have no effect. Every beat of a burst is handled as a single word access.
 Only 32-bit accesses (``ahb_hsize`` = 2) to word-aligned addresses are served.
-``ahb_hreadyout`` is 1 while the slave is idle.
+``ahb_hreadyout`` is 1 while the slave is idle, and ``ahb_hresp`` is 1 only in
+the two cycles of an ERROR response.
 
 The following get an ERROR response:
 
@@ -289,8 +291,9 @@ The following get an ERROR response:
        bridged access while ``STATUS[2]`` is 1)
      - 0, 0 for one wait state, then 0, 1, then 1, 1
    * - bridged, OKAY
-     - 0, 0 until the response is back (about 6 wait states for a register,
-       a few more for a buffer word), then 1, 0
+     - 0, 0 until the response is back (at most 12 wait states for a
+       register or a buffer word, and at most 125 for a delay-line entry,
+       which can wait for a capture's pairs), then 1, 0
    * - bridged, ERROR
      - 0, 0 until the response is back, then 0, 1, then 1, 1
 
@@ -300,7 +303,9 @@ the new value. Every mapped address outside 0x1F000 to 0x1F038 is served in
 ``clk_dfe`` over a four-phase bridge that holds the write flag, the address and
 bits [17:0] of the write data, which hold every writable ``clk_dfe`` field.
 A bridged write has taken effect in ``clk_dfe`` when its response completes.
-``ahb_hrdata`` is valid in the last cycle of a read with OKAY.
+``ahb_hrdata`` is valid in the last cycle of a read with OKAY. An ``hclk``
+register read returns the value that the register holds in the first data-phase
+cycle.
 
 Address map
 -----------
@@ -490,9 +495,11 @@ numbers them (*P* is the cycle of pair 255).
 
 A write of 1 to ``DFE_STATUS`` bits 5, 6 or 8 clears them, and a set in the same
 cycle wins. The other bits of ``DFE_STATUS`` ignore writes. After
-``rst_dfe_n`` the count is 0 in the first cycle after the reset and
-``DFE_STATUS[7]`` becomes 1 when the resend that the end of the reset queues
-completes.
+``rst_dfe_n`` rises, ``COUNT`` is 0 through the cycle that begins at the third
+``clk_dfe`` edge (the fourth when the rise is too close to the first edge to be
+sampled) and counts up from the next cycle, and a frame sync on the port counts
+from the cycle before that one. ``DFE_STATUS[7]`` becomes 1 when the resend
+that the end of the reset queues completes.
 
 ``hclk`` registers
 ~~~~~~~~~~~~~~~~~~
@@ -589,9 +596,11 @@ The table gives the outcome wherever two requests can reach one register,
 buffer, port or handshake in the same cycle or during the same operation.
 Cycles are ``clk_dfe`` cycles of the capture as the specification numbers them
 (*S* switch, *F* start, *P* pair 255). ``clk_dfe`` decodes every bridged access
-in one cycle, its decode cycle. A bridged read returns the register values of
-that cycle, and a bridged write to a ``clk_dfe`` register acts at the edge that
-ends the cycle after it.
+in one cycle, its decode cycle, which begins at the third ``clk_dfe`` edge after
+the request rises (the fourth when the rise is too close to the first edge to
+be sampled). A bridged read returns the register values of that cycle, and a
+bridged write to a ``clk_dfe`` register acts at the edge that ends the cycle
+after it.
 
 .. list-table::
    :header-rows: 1
@@ -609,8 +618,8 @@ ends the cycle after it.
        data and its ``FULL`` bit stays 0.
    * - AHB read of the delay line, and a capture that is pairing (*F* + 1 to
        *P*)
-     - The read waits until the cycle after pair 255, or after an abort, up to
-       about 270 ``clk_dfe`` cycles, and the bus waits with it. It is then
+     - The read waits until the cycle after pair 255, or after an abort, at
+       most 268 ``clk_dfe`` cycles, and the bus waits with it. It is then
        served.
    * - AHB read of a delay-line entry, and the write of that entry in the same
        cycle
@@ -720,7 +729,8 @@ rises, edge 1 is the first edge after the port rises.
      - Served.
      - Served. No capture starts until ``DFE_STATUS[7]`` is 1.
    * - ``rst_orx_n`` low and the cycles after it
-     - Served. ``STATUS[1]`` shows the reset.
+     - Served. ``STATUS[1]`` is 1 from at most 13 ns after ``rst_orx_n``
+       falls until at most 16 ns, or 4 ``hclk`` cycles, after it rises.
      - Served, and an access in flight completes normally. No capture starts
        until the resend completes.
 

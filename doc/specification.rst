@@ -148,8 +148,8 @@ cycle, modulo 2^32, and its loop closes in one ``clk_orx`` cycle. The phase of
 word *m* is ``cfg_phase + 2m*cfg_fcw`` in lane 0 and
 ``cfg_phase + (2m+1)*cfg_fcw`` in lane 1. All four channels see the enable rise
 in the same cycle, so their phases are coherent. ``cfg_fcw`` and ``cfg_phase``
-must not change while ``ctl_enable`` is 1, and the configuration transfer
-guarantees this.
+must be on the port from the cycle before ``ctl_enable`` rises and must not
+change while it is 1, and the configuration transfer guarantees this.
 
 Rotator
 ~~~~~~~
@@ -278,12 +278,14 @@ Crossing FIFO
 Each channel writes its HB2 outputs as ``{Q, I}`` into a 16 x 32 FIFO whose
 read side runs on ``clk_dfe``. The pointers are Gray coded and cross through
 two-flop synchronizers. The head word sits in a register in front of the
-memory, so the FIFO holds 17 words. Writing starts with the first output
-stored at or after the cycle in which the partition's registered ``ctl_start``
-is 1, and goes on with every output while it stays 1. A write that finds the
-FIFO full is dropped and sets a flag that ``obs_overflow`` shows in ``clk_dfe``
-until the next rise of ``ctl_start``. Both pointers reset when either domain is
-in reset, each reset reaching the other side through its own synchronizer.
+memory, so the FIFO holds 17 words. Writing starts at the edge that ends the
+first cycle in which the partition's registered ``ctl_start`` is 1, with the
+first output that reaches the FIFO at that edge or later, and goes on with
+every output while it stays 1. A write that finds the FIFO full is dropped and
+sets a flag that ``obs_overflow`` shows in ``clk_dfe`` until the next rise of
+``ctl_start`` or a reset of either domain. Both pointers reset when either
+domain is in reset, each reset reaching the other side through its own
+synchronizer.
 
 The read side runs behind the read gate, whose enable is exactly the condition
 under which one of its registers can change: either reset, a word in the
@@ -334,7 +336,7 @@ Scheduler
 ~~~~~~~~~
 
 A chain is eligible when ``RUN`` is 1, its weight is not 0 and its buffer is
-not full. A decision begins when all of the following hold:
+not full. A decision begins at most one cycle after all of the following hold:
 
 * ``RUN`` is 1 and the ``clk_dfe`` configuration is valid,
 * ``clk_dfe`` sees no configuration request from ``hclk`` and has no transfer
@@ -350,10 +352,10 @@ eligible chain with the largest sum of weight and age (9 bits), ties going to
 the lower chain index. The reduction is a pipelined tree, and the switch edge
 comes 4 cycles after the decision began. At the switch edge ``rfsw_sel`` and
 ``dfe_tap_sel`` take the chain number and ``rfsw_en`` and ``ctl_enable`` rise.
-The picked chain's age becomes 0 and every other eligible chain's age grows by
-one, saturating at 255. Chains that are not eligible keep their age. If
-``clk_dfe`` sees a ``clk_orx`` reset before the switch, the decision is dropped
-without a switch and the ages keep their values.
+The picked chain's age becomes 0 and every other chain that was eligible in the
+decision's first cycle grows by one, saturating at 255. The other chains keep
+their age. If ``clk_dfe`` sees a ``clk_orx`` reset before the switch, the
+decision is dropped without a switch and the ages keep their values.
 
 Start rule
 ~~~~~~~~~~
@@ -368,8 +370,8 @@ a frame sync or a count wrap has no effect on it. The rule guarantees two
 things, which the testbench can check at the ports.
 
 * Every ORx word in the filter window of pair 0 was captured by the ORx port
-  register more than ``SETTLE`` + 1 ``clk_dfe`` periods after the switch edge,
-  and at or after word 0.
+  register more than ``SETTLE`` + 1/2 ``clk_dfe`` periods after the switch
+  edge, and at or after word 0.
 * The reference of pair 0 was on ``dfe_ref_data`` in cycle
   *S* + ``TAP_LATENCY`` + 2 or later. ``TAP_LATENCY`` is the DFE's delay from
   a change of ``dfe_tap_sel`` to the new chain's references.
@@ -584,12 +586,13 @@ transfer.
    during the transfer. ``hclk`` ends the transfer when it sees the
    acknowledge fall.
 
-``STATUS.APPLY_PENDING`` is 1 while a transfer is in flight or queued. An apply
-written while it is 1 is ignored and leaves the applied copy unchanged, so you
-should poll it before each apply. Once ``clk_dfe`` sees a request, no new
-decision begins, so an apply is not held off by back-to-back captures. A
-decision that has already begun runs its capture with the old set, and the
-transfer is accepted after its drain. ``DFE_STATUS[7]`` reads 0 from the
+``STATUS.APPLY_PENDING`` is 1 while a transfer is in flight or queued. With the
+scheduler idle, it reads 0 at most 24 ``hclk`` cycles after the ``CTRL`` write.
+An apply written while it is 1 is ignored and leaves the applied copy
+unchanged, so you should poll it before each apply. Once ``clk_dfe`` sees a
+request, no new decision begins, so an apply is not held off by back-to-back
+captures. A decision that has already begun runs its capture with the old set,
+and the transfer is accepted after its drain. ``DFE_STATUS[7]`` reads 0 from the
 acceptance of every transfer until its end.
 
 ``hclk`` queues a transfer of the applied copy (a resend) when it sees the end
@@ -674,11 +677,12 @@ Reset of one domain alone
 The resets may overlap and end in any order.
 
 A ``clk_orx`` reset that ``clk_dfe`` sees in any cycle from the switch cycle to
-*P* - 1 aborts the capture. No full bit is set, the time-stamp table and the
-ping-pong information keep their values, ``ctl_enable``, ``ctl_start`` and
-``rfsw_en`` fall, the FIFOs are drained, the aborted flag of ``DFE_STATUS`` and
-``IRQ_STATUS[1]`` are set, and the configuration is sent again before the next
-decision. The buffer contents of an aborted capture are undefined. A
+*P* - 1 aborts the capture. No full bit is set, and the time-stamp table and
+the ping-pong information keep their values. ``ctl_enable``, ``ctl_start`` and
+``rfsw_en`` fall in the cycle after the one in which ``clk_dfe`` sees the reset,
+and the aborted flag of ``DFE_STATUS`` is set one cycle later. The FIFOs are
+drained, ``IRQ_STATUS[1]`` is set, and the configuration is sent again before
+the next decision. The buffer contents of an aborted capture are undefined. A
 ``clk_orx`` reset seen from cycle *P* on does not abort, and the capture
 completes.
 
