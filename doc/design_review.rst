@@ -7,7 +7,7 @@ that shows it. Findings 1 to 9 come from the review of the plan. Findings 10 to
 14 come from a second review of the specification. Rows 15 to 22 record changes
 and faults found since the plan was reviewed. Rows 23 to 25 are findings 10 to
 12 of the review of the release 1.1 plan, which adds clock gating for power,
-and rows 26 and 27 faults found while building it.
+and rows 26 to 31 faults found while building it.
 The last column names the testbench runs
 (``test=NAME``) that check each case, or, where no run of the testbench can see
 the fault, the flow run or check that covers it (see ``runs/README.rst``).
@@ -311,6 +311,20 @@ the fault, the flow run or check that covers it (see ``runs/README.rst``).
        guides whenever the router stops, as it already did for markers
        between signal nets.
      - run rel11-release (the partition's ECO stage)
+   * - 31
+     - A bridged read of chain 12 decoded inside its capture's ERROR window
+       was answered OKAY with 0 when ``rst_dfe_n`` fell about three
+       ``clk_dfe`` cycles after the readout's acknowledge. The readout's
+       reset cleared the error flag while ``hclk`` still saw the
+       acknowledge, and ``hresetn`` likewise set the applied copy to the
+       defaults while a relay could still copy it.
+     - high
+     - The error flag has no reset and is loaded in the decode cycle. The
+       applied copy keeps its value through ``hresetn`` and takes the
+       defaults where the resend raises its request. The crossing reasons
+       say how each value holds through its own reset.
+     - ``test=conflicts`` (task ``error_read_across_dfe_reset``), gate-level
+       runs and crossings of run rel11-release2
 
 The review also checked and found to hold the sample rates, the word layouts
 against the macro widths, the macro sizes against their LEFs, the port budgets,

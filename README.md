@@ -85,6 +85,16 @@ reference delay, which is written in every cycle. Run power-baseline gives the f
 
 ## Release 1.0
 
+Release 1.0 carries two crossing faults that release 1.1 mends (commit c84fa6e). A bridged read
+that must get ERROR (a chain or ping-pong buffer under capture) is answered OKAY with 0 when
+`rst_dfe_n` falls within about four `clk_dfe` cycles after the readout's acknowledge, because the
+readout's reset clears the error flag that `hclk` still samples; the conflicts run of the locked
+testbench fails on it. And `hresetn` sets the applied configuration copy to the defaults while
+`clk_dfe` or `clk_orx` can still copy it for a transfer that the reset abandons, so the crossing's
+written reason does not hold. A shadow copied then is not used, since that transfer ends with the
+configuration not valid. Firmware that integrates release 1.0 should not rely on the ERROR of a
+buffer read that overlaps a `clk_dfe` reset.
+
 Release 1.0 is the block as chip integration receives it. Its figures come from run release-1.0b, a
 `make signoff SIGNOFF_ARGS=--record` on commit a9c1b3f that rebuilt the partition from its ECO stage
 and the top from its floorplan on the build of run release-1.0, a `make signoff` from an empty build.
@@ -163,9 +173,12 @@ Also noted, and not a sign-off item:
 
 ## RTL freeze
 
-The RTL of release 1.1 is frozen at commit 9d8614b. It was opened again after release 1.0 (frozen
-before commit 5d4b19e) for the clock gates, with the reason given above. From now on an RTL change
-needs a reason from a report, a review finding or a failing test. The outlines that the starting
+The RTL of release 1.1 was frozen at commit 9d8614b. It was opened again after release 1.0 (frozen
+before commit 5d4b19e) for the clock gates, with the reason given above, and once more at commit
+c84fa6e for the top alone, with the failing conflicts run of the locked testbench as its reason
+(the readout's error flag and the applied copy now hold through their own domain's reset). The
+partition's RTL did not change. From now on an RTL change needs a reason from a report, a review
+finding or a failing test. The outlines that the starting
 utilizations gave are fixed in the floorplan scripts: the top die is 413.100 x 275.400 um (3:2,
 113,768 um2, core 408.78 x 271.08 um), and the partition is 138.672 x 49.950 um (core 137.592 x
 48.870 um).
