@@ -3,13 +3,29 @@
 # Usage: LEVEL=dpdc_chan BUILD=... IN_DB=... OUT_DB=... REPORT=... openroad eco_route.tcl
 # The detailed router keeps every net that still has its wires: with routed nets in the database it
 # starts in incremental mode, whose first three passes route only the nets without wires, and its
-# later passes mend any violation that is left. The fill goes back in afterwards.
+# later passes mend any violation that is left.
 
 source flow/common/load_platform.tcl
 set level $::env(LEVEL)
 source flow/$level/settings.tcl
 read_db $::env(IN_DB)
 set block [ord::get_db_block]
+
+# Fill every row gap before routing, as the route stage does
+# The repair sessions take the fill out to place their cells. Routed without it, the top of run
+# rel11-release2 kept some 1,660 M1 and 770 M2 spacing markers through every pass, incremental and
+# full, that its route stage with the fill in place had not had, and the router stopped on a pin
+# without an access point (DRT-1231).
+set fill_cells {}
+foreach lib [[ord::get_db] getLibs] {
+  foreach master [$lib getMasters] {
+    if {[$master getType] eq "CORE_SPACER"} {
+      lappend fill_cells [$master getName]
+    }
+  }
+}
+filler_placement $fill_cells
+global_connect
 
 # Count the signal nets with two pins or more and no wires
 proc unrouted_nets {block} {
@@ -144,16 +160,6 @@ if {[llength $to_route]} {
   puts $report "detailed route: not run, since every net kept its wires"
 }
 
-# Fill every row gap again
-set fill_cells {}
-foreach lib [[ord::get_db] getLibs] {
-  foreach master [$lib getMasters] {
-    if {[$master getType] eq "CORE_SPACER"} {
-      lappend fill_cells [$master getName]
-    }
-  }
-}
-filler_placement $fill_cells
 check_placement -verbose
 global_connect
 check_antennas -report_file $::env(BUILD)/reports/eco_antennas.rpt
