@@ -12,10 +12,7 @@ read_db $::env(IN_DB)
 set block [ord::get_db_block]
 
 # Fill every row gap before routing, as the route stage does
-# The repair sessions take the fill out to place their cells. Routed without it, the top of run
-# rel11-release2 kept some 1,660 M1 and 770 M2 spacing markers through every pass, incremental and
-# full, that its route stage with the fill in place had not had, and the router stopped on a pin
-# without an access point (DRT-1231).
+# The repair sessions take the fill out to place their cells.
 set fill_cells {}
 foreach lib [[ord::get_db] getLibs] {
   foreach master [$lib getMasters] {
@@ -99,17 +96,21 @@ if {[llength $to_route]} {
   set_routing_layers -signal $min_routing_layer-$max_routing_layer \
     -clock $min_clock_routing_layer-$max_routing_layer
   set start [clock seconds]
-  # Stop after the incremental passes and one pass of repair
-  # Read back from a routed database, the router marks some 45 places on the partition and 115 at the
-  # top that its own full run had left clean, and its later passes never clear them (11 passes in a
-  # trial). Each is a clock net closer than its tree rule's 0.036 um to a rail, a wire or a buffer on
-  # M1 or M2, and no closer than the kit allows. Sign-off's routing and DRC checks judge the result.
+  # Stop after two passes
+  # Read back from a routed database, the router marks places that its own full run had left clean,
+  # and its later passes never clear them (11 passes in a trial): 45 on the partition and 115 at the
+  # top of release 1.0, each a clock net closer than its tree rule's 0.036 um to a rail, a wire or a
+  # buffer on M1 or M2, and no closer than the kit allows, and about 2,420 at the top of release 1.1,
+  # whose gated subtrees carry the rule on many more nets. The first pass routes the nets without
+  # wires. The top of run rel11-release2 stopped at the start of the third pass with DRT-1231 on an
+  # untouched flop's SE pin, so the third pass is not run. Sign-off's routing and DRC checks judge the
+  # result.
   # Route every net again where the router stops on a pin without an access point
   # It stopped so (DRT-1231) on the SE pin of a flop far from any change in the partition's release
   # build of release 1.1. Removing that flop's wires and routing again left markers between signal
   # nets, so the whole level is routed again instead, as below.
   set stopped [catch {detailed_route -output_drc $::env(BUILD)/reports/eco_route_drc.rpt -verbose 1 \
-    -droute_end_iter 3} message]
+    -droute_end_iter 2} message]
   if {$stopped} {
     puts "eco_route: the router stopped ($message)"
     puts $report "incremental routing stopped: $message"
@@ -117,17 +118,16 @@ if {[llength $to_route]} {
   } else {
     set violations [detailed_route_num_drvs]
 
-    # Route every net again where a marker between signal nets is left
-    # A short or spacing marker between plain signal nets is a real fault, which the incremental
-    # passes can leave: on the partition a new hold buffer's output pin lay under the wire of a net
-    # that kept its wires. Routing the nets of the marker once more gave the same short, and a run into
-    # the router's repair passes took ten minutes a pass. Every net then gets its guides back and loses
-    # its wires, and the router routes the whole level from its guides, as the route stage does.
+    # List the signal nets of markers that no clock rule explains
+    # Such a marker can be a real short, as a new hold buffer's output pin under a kept wire was on the
+    # partition of release 1.1. The level is not routed again for it, since the full route from the
+    # ECO's database kept the clock-rule markers at the top through every pass (run rel11-release2),
+    # and sign-off's routing, DRC and LVS checks fail on a real fault.
     set nets [signal_violation_nets $block $::env(BUILD)/reports/eco_route_drc.rpt]
-    puts "eco_route: [llength $nets] signal nets in markers that no clock rule explains"
+    puts "eco_route: [llength $nets] signal nets in markers that no clock rule explains: [lmap net $nets {$net getName}]"
     puts $report "signal nets in markers after the incremental passes: [llength $nets]: [lmap net $nets {$net getName}]"
   }
-  if {$stopped || [llength $nets]} {
+  if {$stopped} {
     foreach net [$block getNets] {
       if {[$net isSpecial] || [$net getSigType] in {POWER GROUND}} {
         continue
