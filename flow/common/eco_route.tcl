@@ -96,21 +96,21 @@ if {[llength $to_route]} {
   set_routing_layers -signal $min_routing_layer-$max_routing_layer \
     -clock $min_clock_routing_layer-$max_routing_layer
   set start [clock seconds]
-  # Stop after two passes
+  # Stop after passes 0 and 1
   # Read back from a routed database, the router marks places that its own full run had left clean,
   # and its later passes never clear them (11 passes in a trial): 45 on the partition and 115 at the
   # top of release 1.0, each a clock net closer than its tree rule's 0.036 um to a rail, a wire or a
   # buffer on M1 or M2, and no closer than the kit allows, and about 2,420 at the top of release 1.1,
-  # whose gated subtrees carry the rule on many more nets. The first pass routes the nets without
-  # wires. The top of run rel11-release2 stopped at the start of the third pass with DRT-1231 on an
-  # untouched flop's SE pin, so the third pass is not run. Sign-off's routing and DRC checks judge the
-  # result.
+  # whose gated subtrees carry the rule on many more nets. Pass 0 routes the nets without wires. The
+  # router counts the limit inclusively, and in both runs of the top of run rel11-release2 its pass 2
+  # stopped with DRT-1231 on the SE pin of an untouched flop, so the limit is 1. Sign-off's routing and
+  # DRC checks judge the result.
   # Route every net again where the router stops on a pin without an access point
   # It stopped so (DRT-1231) on the SE pin of a flop far from any change in the partition's release
   # build of release 1.1. Removing that flop's wires and routing again left markers between signal
   # nets, so the whole level is routed again instead, as below.
   set stopped [catch {detailed_route -output_drc $::env(BUILD)/reports/eco_route_drc.rpt -verbose 1 \
-    -droute_end_iter 2} message]
+    -droute_end_iter 1} message]
   if {$stopped} {
     puts "eco_route: the router stopped ($message)"
     puts $report "incremental routing stopped: $message"
