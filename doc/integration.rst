@@ -12,9 +12,13 @@ document.
 
 The figures in this guide come from run release-1.0b, the build of release
 1.0, in which both levels passed sign-off (SIGNOFF PASS) and their release
-runs. Release 1.0 is the release to integrate. Release 1.1, which gates idle
-clocks, is not signed off at the top yet, and the section on release 1.1 below
-says what changes for you when it is. The items that are still open are
+runs. Release 1.0 is the release to integrate. Note that a bridged read that
+must get ERROR (a buffer under capture) can be answered OKAY with 0 in release
+1.0 when ``rst_dfe_n`` falls within about four ``clk_dfe`` cycles after the
+readout's answer, so firmware should not rely on that ERROR across a
+``clk_dfe`` reset. Release 1.1, which gates idle clocks and mends that fault, is
+not signed off at the top yet, and the section on release 1.1 below says what
+changes for you when it is. The items that are still open are
 listed at the end.
 
 Hand-off views
@@ -766,8 +770,8 @@ what it clocks. What changes for you is the following.
   skew of 100 ps per domain are measured to the flops and SRAM pins behind the
   gates. The top's tree is balanced with delay buffers ahead of the early
   branches, and each SRAM and its gate hang on a leaf of the ungated tree.
-  At global route of run rel11-release the top's own registers and SRAM pins
-  arrive at 446 to 531 ps on ``clk_dfe`` at SS. Note that a gate's enable is a
+  At global route of run rel11-release2 the top's own registers and SRAM pins
+  arrive at 429 to 498 ps on ``clk_dfe`` at SS. Note that a gate's enable is a
   setup path to the gate's clock pin, which sees the clock ahead of the flops
   behind it. The project's reports list these paths as a class of their own.
 * Scan. ``test_mode`` holds every gate open, so scan shift and capture see
@@ -779,8 +783,13 @@ what it clocks. What changes for you is the following.
   (``flow/common/gate_views.tcl`` writes such a copy).
 * Partition. ``dpdc_chan`` has one more input, ``ctl_wake``, on its east
   edge, which the top drives. It changes nothing at the block's boundary.
+* Resets. A ``clk_dfe`` reset keeps the readout's read word and error flag, so
+  a bridged read whose answer crosses that reset gets the answer that the
+  readout gave. ``hresetn`` keeps the applied configuration copy and loads the
+  defaults into it where the resend at the reset's end begins. The registers
+  that firmware reads are unchanged.
 * Power. A partition draws 0.87 mW on the sustained workload against
-  1.71 mW (run rel11-release), and an idle channel clocks 23 registers against
+  1.71 mW (run rel11-release2), and an idle channel clocks 23 registers against
   256. The top's power of release 1.1 is not measured yet. The baseline of
   release 1.0 by part and group is in ``runs/power-baseline.rst`` (macro clock
   pins 36.4 mW of the 85.1 mW, idle power 57.1 mW).
@@ -789,7 +798,7 @@ Open items
 ----------
 
 Sign-off lists no open item for release 1.0. For release 1.1,
-``signoff/pending`` lists the top's layout, sign-off and own checks, which have
-not been run on its new RTL yet.
+``signoff/pending`` lists the top's sign-off and own checks, which wait for its
+post-route ECO to be routed.
 The estimates that follow from the typical-only SRAM views are described under
 SRAM views and estimates.

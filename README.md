@@ -15,36 +15,37 @@ partitions by outline with their signal pins, and the `clk_dfe`, `clk_orx` and `
 leaf buffers.
 
 Release 1.0 is the signed-off design. It is rebuilt from commit 0973bac, as the section on release 1.0
-says, and its figures below come from run release-1.0b. Release 1.1 adds clock gating for power and
-is not signed off yet. Its RTL passes the locked testbench unchanged, the four-state run and the
-idle clock-edge check, and its partition is signed off in the release build of run
-rel11-release, but that build had taken the top only into its detailed route. The section on release 1.1 gives its figures
-and what is open.
+says, and its figures below come from run release-1.0b. It carries a fault in a crossing of the
+bridge that the section on release 1.0 describes. Release 1.1 adds clock gating for power, mends
+that fault, and is not signed off yet. Its RTL passes the locked testbench, the four-state run and
+the idle clock-edge check, and its partition is signed off in the release build of run
+rel11-release2, but the top's post-route ECO could not be routed in that build, so the top is not
+signed off. The section on release 1.1 gives its figures and what is open.
 
 | target | limit | release 1.0 (release-1.0b) | release 1.1 |
 |---|---|---|---|
 | capture rate, `FIGURE capture_cycles` | at most 256 `clk_dfe` cycles | 256 | 256 (bench, RTL, run rel11-rtl) |
 | observed path, ORx port register to FIFO write | at most 36 `clk_orx` cycles | 26 register stages | 26, unchanged |
-| ROT_STAGES | 12 to 16, nearest 24,000 cells | 12 (25,956 cells) | 12 (27,098 cells, run rel11-release) |
-| partition setup at SS, `clk_orx` | >= 0 ps | +10.1 ps | +22.3 ps (the rotator's first micro-rotation, run rel11-release) |
-| partition hold, every mode and corner | >= 0 ps | +8.0 ps (shift, FF) | +1.5 ps (shift, FF, `obs_pop` to its input register, run rel11-release) |
-| top setup at SS | >= 0 ps | +88.7 ps (`orx_data[17]` to its port register) | not run |
-| top hold, every mode and corner | >= 0 ps | func +6.9 ps, shift +4.7 ps (both at FF) | not run |
+| ROT_STAGES | 12 to 16, nearest 24,000 cells | 12 (25,956 cells) | 12 (27,098 cells, run rel11-release2) |
+| partition setup at SS, `clk_orx` | >= 0 ps | +10.1 ps | +22.3 ps (the rotator's first micro-rotation, run rel11-release2) |
+| partition hold, every mode and corner | >= 0 ps | +8.0 ps (shift, FF) | +1.5 ps (shift, FF, `obs_pop` to its input register, run rel11-release2) |
+| top setup at SS | >= 0 ps | +88.7 ps (`orx_data[17]` to its port register) | not signed off; +108.0 ps on the routed top by the ECO's own reading (rel11-release2) |
+| top hold, every mode and corner | >= 0 ps | func +6.9 ps, shift +4.7 ps (both at FF) | not signed off; routed top func +2.1 ps, shift -13.5 ps at FF by the ECO's reading before its repair (rel11-release2) |
 | flat timing, both levels in one session | setup and hold >= 0 ps | met in both modes at SS, TT and FF; worst setup +10.1 ps, worst hold +4.7 ps | not run |
-| insertion delay, `clk_orx`, `clk_dfe`, flat | at most 595 ps | 429.2 ps (`clk_orx`, SS) | not run yet; top's own `clk_dfe` sinks at most 531 ps at global route (rel11-release) |
-| skew per domain, flat | within 100 ps | 56.0 ps `clk_dfe`, 55.3 ps `clk_orx`, 12.2 ps `hclk` (SS) | not run yet; 85, 32 and 22 ps on the top's own sinks at global route (rel11-release) |
-| hold buffers | under 10% of cell area | 1.43% partition, 6.59% top | 1.34% partition (run rel11-release); top 8.28% before its detailed route |
-| SLVT cells | at most 35% | 10.4% partition, 1.78% top | 13.5% partition (run rel11-release); top 1.57% before its detailed route |
+| insertion delay, `clk_orx`, `clk_dfe`, flat | at most 595 ps | 429.2 ps (`clk_orx`, SS) | not run; top's own `clk_dfe` sinks at most 498 ps at global route (rel11-release2) |
+| skew per domain, flat | within 100 ps | 56.0 ps `clk_dfe`, 55.3 ps `clk_orx`, 12.2 ps `hclk` (SS) | not run; 69, 19 and 27 ps on the top's own sinks at global route (rel11-release2) |
+| hold buffers | under 10% of cell area | 1.43% partition, 6.59% top | 1.34% partition (run rel11-release2); top not measured, 8,296 buffers before its detailed route |
+| SLVT cells | at most 35% | 10.4% partition, 1.78% top | 13.5% partition (run rel11-release2); top not measured |
 | die area, frozen outline | at most 6,927 um2 partition, 113,768 um2 top | 6,926.7 um2; 113,767.7 um2 | 6,926.7 um2 partition; top outline unchanged |
 | utilization at the floorplan | 58% partition, 52% top at the start | 58.0% and 51.9% | 59.8% and 52.8% (run rel11-release) |
 | routing layers | partition M1 to M5, top to M7 | partition M2 to M5, top M2 to M7, no rule broken | partition as before, no rule broken |
-| static IR drop | 1% partition, 2% top | 0.29% partition; top 1.16% VDD and 1.17% VSS | 0.16% VDD, 0.15% VSS partition (run rel11-release) |
-| power, sustained workload (sign-off) | top at most 60 mW, partition below 1.71 mW | 1.71 mW a partition, 85.1 mW the top | 0.87 mW a partition (run rel11-release); top not run |
+| static IR drop | 1% partition, 2% top | 0.29% partition; top 1.16% VDD and 1.17% VSS | 0.16% VDD, 0.15% VSS partition (run rel11-release2) |
+| power, sustained workload (sign-off) | top at most 60 mW, partition below 1.71 mW | 1.71 mW a partition, 85.1 mW the top | 0.87 mW a partition (run rel11-release2); top not run |
 | registers clocked in an idle channel | at most 32 | 256 (netlist), 259 (RTL) | 23 (RTL), each listed in the specification |
 | idle power of the block, own script | reported before and after | 57.1 mW (run power-baseline) | not run, since it needs the routed top |
-| DRC and LVS | clean | clean at both levels | clean at the partition (run rel11-release) |
-| coverage | 90% lines and branches | top 99.8% lines, 99.7% branches; partition 100% | top 99.5% and 99.5%; partition 100% (rel11-rtl) |
-| mutants | 85% all, 70% control | top 90% and 85%; partition 93% and 85% | top 90% and 85%; partition 93% and 80% (rel11-rtl) |
+| DRC and LVS | clean | clean at both levels | clean at the partition (run rel11-release2) |
+| coverage | 90% lines and branches | top 99.8% lines, 99.7% branches; partition 100% | top 99.5% and 99.5% (commit c84fa6e); partition 100% (rel11-release2) |
+| mutants | 85% all, 70% control | top 90% and 85%; partition 93% and 85% | top 90% and 85% (commit c84fa6e); partition 93% and 80% (rel11-release2) |
 
 ## Release 1.1
 
@@ -63,20 +64,31 @@ channels, review row 16 and the power report of release-1.0b. The new RTL freeze
 commit 9d8614b, the commit of the first full pass of the new RTL through the partition and the
 top's clock tree.
 
-Release 1.1 is built by run rel11-release, a build of the Makefile's stages in a fresh clone from an
-empty `build/`, taken stage by stage to global route and then through `make signoff
-SIGNOFF_ARGS=--record`; `runs/README.rst` names the commit of each stage. Signed off:
-`dpdc_chan` (SIGNOFF PASS, 26 checks, and SIGNOFF PASS under `--release` from the project's root,
-28 checks, run rel11-release). Not signed off: `dpdc_top`. Its clock tree and global route are done
-in that build (no overflow, setup +180 ps on `clk_orx`, `clk_dfe` 446 to 531 ps at SS on the global
-router's estimate, 8,494 hold buffers after the shift-mode hold stage), but its detailed route was
-in its fourth pass when the session had to land. The top's sign-off, its power on the sustained
-workload (target at most 60 mW), the flat timing, insertion and skew across the hierarchy, the
-idle power after the change and the scan, hand-off and idle netlist checks of the top are
-therefore open, and `signoff/pending` lists them.
+The top's RTL was opened once more at commit c84fa6e, because the conflicts run of the locked
+testbench failed: a `clk_dfe` reset just after the readout answered a read of a buffer under capture
+turned its ERROR into OKAY with 0. The readout's error flag and the applied configuration copy now
+keep their values through a reset of their own domain (review row 31), and the crossing reasons of
+`signoff/dpdc_top.toml` say how each value holds. The partition did not change.
+
+Release 1.1 is built by run rel11-release2, a build of the Makefile's stages in a fresh clone from
+an empty `build/` at the Makefile's thread counts, stage by stage, followed by the sign-off runs
+that `make signoff SIGNOFF_ARGS=--record` makes; `runs/README.rst` names the commit of each stage.
+Signed off: `dpdc_chan` (SIGNOFF PASS, 26 checks, and SIGNOFF PASS under `--release` from the
+project's root, 28 checks, run rel11-release2). Not signed off: `dpdc_top`. It was laid out from
+synthesis to a detailed route with no violation (59 minutes on twelve threads), and at global
+route it had no overflow, setup +87 ps on `clk_orx` and `clk_dfe` at 429 to 498 ps at SS. Its ECO
+repair put six hold buffers in (shift-mode hold at FF from -13.5 to +4.9 ps by the ECO's reading),
+but routing them stopped: the router marked about 2,420 places of the clock tree rule's spacing
+that its route stage had left clean, and its third pass stopped on a pin without an access point
+(DRT-1231) on a flop that the ECO had not touched. The ECO route now stops after its first two
+passes (commit faaef31), and that run had not finished when the session landed. The top's
+sign-off, its power on the sustained workload (target at most 60 mW), the flat timing, insertion
+and skew across the hierarchy, the idle power after the change and the scan, hand-off and idle
+netlist checks of the top are therefore open, and `signoff/pending` lists them.
+`runs/img/dpdc_top_rel11_route.png` shows the routed top of that build before its ECO.
 
 Power of the partition on the sustained workload, from sign-off: 0.87 mW against 1.71 mW in
-release 1.0 (run rel11-release). An idle partition clocks 23 registers (7 on `clk_orx`, 16 on `clk_dfe`), against 259,
+release 1.0 (run rel11-release2). An idle partition clocks 23 registers (7 on `clk_orx`, 16 on `clk_dfe`), against 259,
 and the idle clock-edge check (`make check-idle`) shows every one of the 145 gates of the RTL
 closed in an idle window. The idle top still clocks 4,679 registers of 9,212, most of them the
 falling-edge SRAM input registers, which load under an enable on the free clock, and the fixed
@@ -123,8 +135,10 @@ the layout pictures of `runs/img/`.
 ## What is closed and what is open
 
 Closed for release 1.1: the specification, interface and review table with the gates (review rows
-23 to 30); the RTL with its 145 clock gates; the locked testbench, passing unchanged (16 runs,
-capture rate 256 cycles); the four-state reset simulation; the idle clock-edge check, which also
+23 to 31), and the rules that a testbench needs (configuration timing, decode cycle, bounds on wait
+states, the start rule's settle margin); the RTL with its 145 clock gates and the readout's error
+flag and applied copy held through their own reset; the locked testbench with its new reset case,
+passing (16 runs, capture rate 256 cycles); the four-state reset simulation; the idle clock-edge check, which also
 fails as it must with one gate held open; coverage and mutants at their bars; the partition of the
 release build from synthesis to signed-off GDS with its hand-off views and its release run; the
 power baseline of release 1.0; one treatment of the clock gates in every own timing session
@@ -132,8 +146,8 @@ power baseline of release 1.0; one treatment of the clock gates in every own tim
 left without a constraint; the top's clock tree with no SRAM on a gated leaf and its falling-edge
 banks balanced on their edge (review row 29); one SPEF per level in the hand-off.
 
-Open, and listed in `signoff/pending`: the top of release 1.1, from its detailed route to sign-off
-and its release run, with the own checks that need its layout (flat timing, insertion and skew,
+Open, and listed in `signoff/pending`: the top of release 1.1, from its ECO route to sign-off and
+its release run, with the own checks that need its layout (flat timing, insertion and skew,
 scan through all 20 chains, hand-off views, hold-buffer and SLVT shares, idle netlist check and
 idle power). Release 1.0 stays signed off at commit 0973bac and is the design that chip integration
 should take until then.
@@ -149,25 +163,30 @@ Also noted, and not a sign-off item:
 - The falling-edge SRAM input registers (about 2,500 flops) take every `clk_dfe` edge while idle.
   Their address and data load only for an access, so they do not toggle, but their clock pins still
   draw power. A gate for them would need the access enable a cycle earlier.
-- Mutants that survive the locked bench in the new gating logic: the reference window's
-  `!loop_zero` stuck at 1 in the delay line's read enable (a read that nothing uses), and a gate's
-  enable stuck at 1 in the partition (`u_gate.u_clock_gate`), which sign-off's proof did not settle.
-  The bench is locked, so no test was added; both mutation checks still pass their bars.
+- Mutants that survive the locked bench. At the top (commit c84fa6e): `pop_middle[2]` inverted in
+  the capture writer's committed count, `!start_last` stuck at 1 in a partition's start edge,
+  `u_reset_orx.stage2` never reset, `phase == PHASE_BRIDGE_START` stuck at 1 in the bridge's write
+  flag, the reference window's `!loop_zero` stuck at 1 in the delay line's read enable (a read that
+  nothing uses), and a partition's `orx_reset_n` stuck at 0 in its start edge register. In the
+  partition (run rel11-release2): the gate enable stuck at 1 (`u_gate.u_clock_gate`), a rotator
+  residual bit inverted in stage 7, the FIFO's write reset stuck at 1 in the gate's open condition,
+  the overflow synchronizer's output inverted in the read gate, `!full` stuck at 1 in the write
+  accept, and `start_last` stuck at 0 in the start edge. The bench is locked, so no test was added;
+  both mutation checks pass their bars.
 - The ECO route's markers are the clock tree rule's doubled spacing, and `runs/eco-markers.rst`
-  says why they break no rule of the kit. The ECO places its new cells with a site of room on either
-  side, and where a marker between signal nets is still left, or the router stops on a pin
-  without an access point, the stage routes the whole level again from its guides. In the release
-  build that full route left three shorts at the partition's east-edge ports, so the partition now
-  repairs hold to 1 ps in its ECO (`flow/dpdc_chan/eco.tcl`), and its signed-off layout is its
-  route stage's, with no hold buffer from the ECO. A full route that leaves shorts is still possible
-  at either level; sign-off's routing, DRC and LVS checks would fail on it.
+  says why they broke no rule of the kit in release 1.0; release 1.1's top shows about 2,420 of
+  them, not yet judged by sign-off. The ECO places its new cells with a site of room on either
+  side and routes the nets without wires in two passes. A marker between signal nets is listed in
+  its report and left to sign-off's routing, DRC and LVS checks, and only a router stop makes the
+  stage route the whole level again from its guides, which at the top kept the markers through
+  every pass. The partition repairs hold to 1 ps in its ECO (`flow/dpdc_chan/eco.tcl`), and its
+  signed-off layout is its route stage's, with no hold buffer from the ECO.
 - The partition's worst hold is +1.5 ps in shift mode at FF, from the input `obs_pop` to its
-  register (run rel11-release), under the 4 ps that the top's ECO keeps.
-- The top's shift-mode hold stage added 4,626 hold buffers in the release build (8,494 in all
-  before routing, against 5,438 in release 1.0's final top). They are 8.28% of the top's cell area
-  there (`scripts/checks/cell_shares.tcl` on the stage's database), under the 10% limit, which is
-  the figure to watch once the top is routed. The clock tree stage added 3,540 of them, against
-  1,237 in release 1.0b.
+  register (run rel11-release2), under the 4 ps that the top's ECO keeps.
+- The top's shift-mode hold stage added 4,584 hold buffers in run rel11-release2 (8,296 in all
+  before routing, against 5,438 in release 1.0's final top); in run rel11-release the same count was
+  8.28% of the cell area, under the 10% limit, which is the figure to watch once the top is routed.
+  The clock tree stage added 3,385 of them, against 1,237 in release 1.0b.
 - The SDC sets no `set_max_transition -clock_path`, so no own clock-slew check is run; sign-off's
   limit of 60 ps at the registers' clock pins applies.
 
