@@ -262,7 +262,7 @@ the fault, the flow run or check that covers it (see ``runs/README.rst``).
        toward the ungated registers' mean, early branch heads get delay
        buffers, and every delay branch takes all loads of its port net:
        441 to 524 ps on ``clk_dfe`` at the clock tree stage.
-     - run rel11-cts; the top's own clock tree check is not run yet
+     - run rel11-cts; the flat clock tree check of run rel11-release2 (``clk_dfe`` 374 to 440 ps at SS)
    * - 27
      - The ECO placed a new hold buffer against its neighbour, with its
        output pin under a wire that it kept, and stopped with a short and an end-of-line fault on M2 that

@@ -770,17 +770,44 @@ what it clocks. What changes for you is the following.
   skew of 100 ps per domain are measured to the flops and SRAM pins behind the
   gates. The top's tree is balanced with delay buffers ahead of the early
   branches, and each SRAM and its gate hang on a leaf of the ungated tree.
-  At global route of run rel11-release2 the top's own registers and SRAM pins
-  arrive at 429 to 498 ps on ``clk_dfe`` at SS. Note that a gate's enable is a
-  setup path to the gate's clock pin, which sees the clock ahead of the flops
-  behind it. The project's reports list these paths as a class of their own.
+  Note that a gate's enable is a setup path to the gate's clock pin, which sees
+  the clock ahead of the flops behind it. The project's reports list these
+  paths as a class of their own, and the flat timing of run rel11-release2
+  met them with +66.0 ps at SS.
+
+  .. list-table:: Insertion delay and skew across the hierarchy, release 1.1 (ps, run rel11-release2)
+     :header-rows: 1
+
+     * - Clock
+       - SS
+       - skew at SS
+       - FF
+       - skew at FF
+     * - ``clk_dfe``
+       - 374.3 to 440.3
+       - 66.0
+       - 230.1 to 277.0
+       - 46.9
+     * - ``clk_orx``
+       - 390.0 to 438.3
+       - 48.3
+       - 233.1 to 261.2
+       - 28.1
+     * - ``hclk``
+       - 399.2 to 426.6
+       - 27.4
+       - 231.1 to 247.2
+       - 16.1
+
 * Scan. ``test_mode`` holds every gate open, so scan shift and capture see
   every flop, and the chains are unchanged in number and order of domains.
   A timer that holds ``test_mode`` at 1 must treat the gates as open. OpenSTA
   passes no edge through an ``ICG`` whose ``SE`` or ``ENA`` is held at 1 with
   the kit's views, so use views of the gate without the condition on its
   falling arc, as sign-off and every timing session of this project do
-  (``flow/common/gate_views.tcl`` writes such a copy).
+  (``flow/common/gate_views.tcl`` writes such a copy). The project's scan
+  check shifted a pattern through all 20 chains of the layout of run
+  rel11-release2.
 * Partition. ``dpdc_chan`` has one more input, ``ctl_wake``, on its east
   edge, which the top drives. It changes nothing at the block's boundary.
 * Resets. A ``clk_dfe`` reset keeps the readout's read word and error flag, so
@@ -788,17 +815,59 @@ what it clocks. What changes for you is the following.
   readout gave. ``hresetn`` keeps the applied configuration copy and loads the
   defaults into it where the resend at the reset's end begins. The registers
   that firmware reads are unchanged.
-* Power. A partition draws 0.87 mW on the sustained workload against
-  1.71 mW (run rel11-release2), and an idle channel clocks 23 registers against
-  256. The top's power of release 1.1 is not measured yet. The baseline of
-  release 1.0 by part and group is in ``runs/power-baseline.rst`` (macro clock
-  pins 36.4 mW of the 85.1 mW, idle power 57.1 mW).
+* Power. On the sustained workload at TT the block draws 44.7 mW against
+  85.1 mW, and a partition 0.87 mW against 1.71 mW (sign-off, run
+  rel11-release2). An idle channel clocks 23 registers against 256, and the
+  idle block draws 16.3 mW against 57.1 mW (own script at TT, same run).
+
+  .. list-table:: Idle power of release 1.1 by group (mW, TT, run rel11-release2)
+     :header-rows: 1
+
+     * - Group
+       - ``dpdc_top`` cells and macros
+       - each partition
+       - block
+     * - clock network
+       - 4.37
+       - 0.21
+       - 5.21
+     * - registers
+       - 3.92
+       - 0.02
+       - 4.01
+     * - logic
+       - 0.78
+       - 0.00
+       - 0.78
+     * - macro clock pins
+       - 3.31
+       - 0.00
+       - 3.31
+     * - macro access
+       - 0.02
+       - 0.00
+       - 0.02
+     * - leakage
+       - 2.63
+       - 0.08
+       - 2.95
+     * - total
+       - 15.02
+       - 0.31
+       - 16.27
+
+  The split of the sustained workload's 44.7 mW by part was not measured,
+  because the script that adds up sign-off's power table takes every SRAM
+  clock pin as toggling on each ``clk_dfe`` edge, which gated SRAMs do not.
+  The baseline of release 1.0 by part and group is in
+  ``runs/power-baseline.rst``.
 
 Open items
 ----------
 
 Sign-off lists no open item for release 1.0. For release 1.1,
-``signoff/pending`` lists the top's sign-off and own checks, which wait for its
-post-route ECO to be routed.
+``signoff/pending`` lists the three items on which the top failed sign-off in
+run rel11-release2: one M2 short left by its post-route ECO (routing and LVS)
+and one pin 3.7 ps over the slew limit at SS.
 The estimates that follow from the typical-only SRAM views are described under
 SRAM views and estimates.

@@ -14,16 +14,16 @@ dpdc_chan,synth_cells,27098
 dpdc_chan,timed_endpoints,16544
 dpdc_chan,wire_length_um,81587
 dpdc_top,bench_capture_cycles,256
-dpdc_top,cell_area_um2,6011.76
+dpdc_top,cell_area_um2,7425.24
 dpdc_top,core_area_um2,110812
 dpdc_top,die_area_um2,113768
-dpdc_top,excepted_endpoints,842
+dpdc_top,excepted_endpoints,846
 dpdc_top,exceptions,26
-dpdc_top,hold_slack_ns,0.004667
+dpdc_top,hold_slack_ns,0.005003
 dpdc_top,max_delays_ns,6.4414
 dpdc_top,period_ns,0.8138
-dpdc_top,power_mw,85.1216
-dpdc_top,setup_slack_ns,0.088657
-dpdc_top,synth_cells,37421
-dpdc_top,timed_endpoints,38165
-dpdc_top,wire_length_um,375053
+dpdc_top,power_mw,44.7459
+dpdc_top,setup_slack_ns,0.108025
+dpdc_top,synth_cells,44360
+dpdc_top,timed_endpoints,43155
+dpdc_top,wire_length_um,414024

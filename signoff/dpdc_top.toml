@@ -87,7 +87,7 @@ reason = "the bridged access is held in hclk while the request is high, and clk_
 [[crossing]]
 scheme = "qualified"
 from = ["u_readout.bridge_read_data", "u_readout.bridge_error"]
-to = ["u_ahb_slave.ahb_hrdata", "u_ahb_slave.ahb_hresp", "u_ahb_slave.ahb_hreadyout", "u_ahb_slave.phase"]
+to = ["u_ahb_slave.ahb_hrdata", "u_ahb_slave.ahb_hresp", "u_ahb_slave.ahb_hreadyout", "u_ahb_slave.phase", "u_ahb_slave.u_response_gate.u_icg.ENA"]
 reason = "the read word and error flag are loaded no later than the edge that raises the acknowledge and have no reset, so they hold from the acknowledge until the next decode, through a clk_dfe reset too; hclk uses them only after the acknowledge has crossed its synchronizer"
 
 [[crossing]]

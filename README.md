@@ -19,8 +19,11 @@ says, and its figures below come from run release-1.0b. It carries a fault in a 
 bridge that the section on release 1.0 describes. Release 1.1 adds clock gating for power, mends
 that fault, and is not signed off yet. Its RTL passes the locked testbench, the four-state run and
 the idle clock-edge check, and its partition is signed off in the release build of run
-rel11-release2, but the top's post-route ECO could not be routed in that build, so the top is not
-signed off. The section on release 1.1 gives its figures and what is open.
+rel11-release2. The top of that build fails sign-off on three items, one short left by its ECO
+route, one pin 3.7 ps over the slew limit and one crossing that the configuration did not list (now
+listed), and meets every other sign-off item and every own check. The section on release 1.1 gives
+its figures and what is open. Its figures come from run rel11-release2, whose stages ran on the
+commits that `runs/README.rst` names, the last one faaef31.
 
 | target | limit | release 1.0 (release-1.0b) | release 1.1 |
 |---|---|---|---|
@@ -29,21 +32,21 @@ signed off. The section on release 1.1 gives its figures and what is open.
 | ROT_STAGES | 12 to 16, nearest 24,000 cells | 12 (25,956 cells) | 12 (27,098 cells, run rel11-release2) |
 | partition setup at SS, `clk_orx` | >= 0 ps | +10.1 ps | +22.3 ps (the rotator's first micro-rotation, run rel11-release2) |
 | partition hold, every mode and corner | >= 0 ps | +8.0 ps (shift, FF) | +1.5 ps (shift, FF, `obs_pop` to its input register, run rel11-release2) |
-| top setup at SS | >= 0 ps | +88.7 ps (`orx_data[17]` to its port register) | not signed off; +108.0 ps on the routed top by the ECO's own reading (rel11-release2) |
-| top hold, every mode and corner | >= 0 ps | func +6.9 ps, shift +4.7 ps (both at FF) | not signed off; routed top func +2.1 ps, shift -13.5 ps at FF by the ECO's reading before its repair (rel11-release2) |
-| flat timing, both levels in one session | setup and hold >= 0 ps | met in both modes at SS, TT and FF; worst setup +10.1 ps, worst hold +4.7 ps | not run |
-| insertion delay, `clk_orx`, `clk_dfe`, flat | at most 595 ps | 429.2 ps (`clk_orx`, SS) | not run; top's own `clk_dfe` sinks at most 498 ps at global route (rel11-release2) |
-| skew per domain, flat | within 100 ps | 56.0 ps `clk_dfe`, 55.3 ps `clk_orx`, 12.2 ps `hclk` (SS) | not run; 69, 19 and 27 ps on the top's own sinks at global route (rel11-release2) |
-| hold buffers | under 10% of cell area | 1.43% partition, 6.59% top | 1.34% partition (run rel11-release2); top not measured, 8,296 buffers before its detailed route |
-| SLVT cells | at most 35% | 10.4% partition, 1.78% top | 13.5% partition (run rel11-release2); top not measured |
-| die area, frozen outline | at most 6,927 um2 partition, 113,768 um2 top | 6,926.7 um2; 113,767.7 um2 | 6,926.7 um2 partition; top outline unchanged |
+| top setup at SS | >= 0 ps | +88.7 ps (`orx_data[17]` to its port register) | +108.0 ps (`u_chan1/scan_out[1]` to `scan_out[5]`, sign-off, run rel11-release2, not signed off) |
+| top hold, every mode and corner | >= 0 ps | func +6.9 ps, shift +4.7 ps (both at FF) | func +5.3 ps, shift +5.0 ps (both at FF, sign-off, run rel11-release2) |
+| flat timing, both levels in one session | setup and hold >= 0 ps | met in both modes at SS, TT and FF; worst setup +10.1 ps, worst hold +4.7 ps | met in both modes at SS, TT and FF; worst setup +22.3 ps (partition rotator), worst hold +0.7 ps (shift, FF) (rel11-release2) |
+| insertion delay, `clk_orx`, `clk_dfe`, flat | at most 595 ps | 429.2 ps (`clk_orx`, SS) | 440.3 ps (`clk_dfe`, SS, rel11-release2) |
+| skew per domain, flat | within 100 ps | 56.0 ps `clk_dfe`, 55.3 ps `clk_orx`, 12.2 ps `hclk` (SS) | 66.0 ps `clk_dfe`, 48.3 ps `clk_orx`, 27.4 ps `hclk` (SS, rel11-release2) |
+| hold buffers | under 10% of cell area | 1.43% partition, 6.59% top | 1.34% partition, 8.15% top (8,302 buffers, rel11-release2) |
+| SLVT cells | at most 35% | 10.4% partition, 1.78% top | 13.5% partition, 1.56% top (rel11-release2) |
+| die area, frozen outline | at most 6,927 um2 partition, 113,768 um2 top | 6,926.7 um2; 113,767.7 um2 | 6,926.7 um2; 113,767.7 um2 (rel11-release2) |
 | utilization at the floorplan | 58% partition, 52% top at the start | 58.0% and 51.9% | 59.8% and 52.8% (run rel11-release) |
-| routing layers | partition M1 to M5, top to M7 | partition M2 to M5, top M2 to M7, no rule broken | partition as before, no rule broken |
-| static IR drop | 1% partition, 2% top | 0.29% partition; top 1.16% VDD and 1.17% VSS | 0.16% VDD, 0.15% VSS partition (run rel11-release2) |
-| power, sustained workload (sign-off) | top at most 60 mW, partition below 1.71 mW | 1.71 mW a partition, 85.1 mW the top | 0.87 mW a partition (run rel11-release2); top not run |
-| registers clocked in an idle channel | at most 32 | 256 (netlist), 259 (RTL) | 23 (RTL), each listed in the specification |
-| idle power of the block, own script | reported before and after | 57.1 mW (run power-baseline) | not run, since it needs the routed top |
-| DRC and LVS | clean | clean at both levels | clean at the partition (run rel11-release2) |
+| routing layers | partition M1 to M5, top to M7 | partition M2 to M5, top M2 to M7, no rule broken | the same layers; partition no rule broken, top one M2 short from the ECO (rel11-release2) |
+| static IR drop | 1% partition, 2% top | 0.29% partition; top 1.16% VDD and 1.17% VSS | 0.16% VDD, 0.15% VSS partition; top 0.76% VDD, 0.89% VSS (rel11-release2) |
+| power, sustained workload (sign-off) | top at most 60 mW, partition below 1.71 mW | 1.71 mW a partition, 85.1 mW the top | 0.87 mW a partition, 44.7 mW the top (rel11-release2) |
+| registers clocked in an idle channel | at most 32 | 256 (netlist), 259 (RTL) | 23 in the RTL and in the routed netlists (7 `clk_orx`, 16 `clk_dfe`), each listed in the specification (rel11-release2) |
+| idle power of the block, own script | reported before and after | 57.1 mW (run power-baseline) | 16.3 mW (rel11-release2, same script) |
+| DRC and LVS | clean | clean at both levels | clean at the partition; top DRC clean, LVS one short from the ECO (rel11-release2) |
 | coverage | 90% lines and branches | top 99.8% lines, 99.7% branches; partition 100% | top 99.5% and 99.5% (commit c84fa6e); partition 100% (rel11-release2) |
 | mutants | 85% all, 70% control | top 90% and 85%; partition 93% and 85% | top 90% and 85% (commit c84fa6e); partition 93% and 80% (rel11-release2) |
 
@@ -72,23 +75,33 @@ keep their values through a reset of their own domain (review row 31), and the c
 
 Release 1.1 is built by run rel11-release2, a build of the Makefile's stages in a fresh clone from
 an empty `build/` at the Makefile's thread counts, stage by stage, followed by the sign-off runs
-that `make signoff SIGNOFF_ARGS=--record` makes; `runs/README.rst` names the commit of each stage.
-Signed off: `dpdc_chan` (SIGNOFF PASS, 26 checks, and SIGNOFF PASS under `--release` from the
-project's root, 28 checks, run rel11-release2). Not signed off: `dpdc_top`. It was laid out from
-synthesis to a detailed route with no violation (59 minutes on twelve threads), and at global
-route it had no overflow, setup +87 ps on `clk_orx` and `clk_dfe` at 429 to 498 ps at SS. Its ECO
-repair put six hold buffers in (shift-mode hold at FF from -13.5 to +4.9 ps by the ECO's reading),
-but routing them stopped: the router marked about 2,420 places of the clock tree rule's spacing
-that its route stage had left clean, and its third pass stopped on a pin without an access point
-(DRT-1231) on a flop that the ECO had not touched. The ECO route now stops after its first two
-passes (commit faaef31), and that run had not finished when the session landed. The top's
-sign-off, its power on the sustained workload (target at most 60 mW), the flat timing, insertion
-and skew across the hierarchy, the idle power after the change and the scan, hand-off and idle
-netlist checks of the top are therefore open, and `signoff/pending` lists them.
+and own checks that `make signoff SIGNOFF_ARGS=--record` makes; `runs/README.rst` names the commit
+of each stage. Signed off: `dpdc_chan` (SIGNOFF PASS, 26 checks, and SIGNOFF PASS under `--release`
+from the project's root, 28 checks). Not signed off: `dpdc_top`, whose sign-off (`--record`) passed
+24 checks and failed four:
+
+- routing and LVS: one M2 short between `_37986_` and `net15999`, the net of a shift-mode hold
+  buffer that the ECO added. The ECO route leaves the clock tree rule's markers (about 2,420) that
+  a database read back from a routed one shows, and its pass 2 stopped twice on a pin without an
+  access point (DRT-1231), so it now ends after pass 1 (commit faaef31), and the short was left.
+- electrical: `place4642/Y` at 323.7 ps against the 320 ps slew limit at SS, which the ECO's repair
+  did not mend.
+- crossings: the response gate's enable in `hclk` reads the readout's error flag, a path that the
+  configuration did not list. It is now listed with the read word and error flag, whose reason it
+  shares, and the crossings check then passes on the same layout.
+
+Everything else of the top met its limits in that run: setup +108.0 ps, hold +5.3 ps (func) and
++5.0 ps (shift) at FF, 44.7 mW on the sustained workload, IR 0.76% and 0.89%, DRC clean, the
+gate-level, equivalence and mutant checks. The own checks passed on it: flat timing in both modes
+at SS, TT and FF, insertion and skew across the hierarchy, scan through all 20 chains, the hand-off
+views, the cell shares, the idle netlist check (23 registers in each idle partition) and the idle
+power (16.3 mW against 57.1 mW). The release run was not made, and `signoff/pending` lists the
+three failing items with their figures.
+
 `runs/img/dpdc_top_rel11_route.png` shows the routed top of that build before its ECO.
 
-Power of the partition on the sustained workload, from sign-off: 0.87 mW against 1.71 mW in
-release 1.0 (run rel11-release2). An idle partition clocks 23 registers (7 on `clk_orx`, 16 on `clk_dfe`), against 259,
+Power on the sustained workload, from sign-off: 0.87 mW a partition against 1.71 mW in release
+1.0, and 44.7 mW for the whole block against 85.1 mW (run rel11-release2). An idle partition clocks 23 registers (7 on `clk_orx`, 16 on `clk_dfe`), against 259,
 and the idle clock-edge check (`make check-idle`) shows every one of the 145 gates of the RTL
 closed in an idle window. The idle top still clocks 4,679 registers of 9,212, most of them the
 falling-edge SRAM input registers, which load under an enable on the free clock, and the fixed
@@ -141,16 +154,18 @@ flag and applied copy held through their own reset; the locked testbench with it
 passing (16 runs, capture rate 256 cycles); the four-state reset simulation; the idle clock-edge check, which also
 fails as it must with one gate held open; coverage and mutants at their bars; the partition of the
 release build from synthesis to signed-off GDS with its hand-off views and its release run; the
+top's crossings, with every path listed and a true reason for each; the
 power baseline of release 1.0; one treatment of the clock gates in every own timing session
 (`flow/common/gate_views.tcl`, review row 28), with the constraint check shown failing on a port
 left without a constraint; the top's clock tree with no SRAM on a gated leaf and its falling-edge
 banks balanced on their edge (review row 29); one SPEF per level in the hand-off.
 
-Open, and listed in `signoff/pending`: the top of release 1.1, from its ECO route to sign-off and
-its release run, with the own checks that need its layout (flat timing, insertion and skew,
-scan through all 20 chains, hand-off views, hold-buffer and SLVT shares, idle netlist check and
-idle power). Release 1.0 stays signed off at commit 0973bac and is the design that chip integration
-should take until then.
+Open, and listed in `signoff/pending` with their figures: the top's M2 short from the ECO route
+(routing and LVS) and its one slew miss, so the top of release 1.1 is not signed off and its
+release run was not made. The own checks that need the top's layout passed on the layout of run
+rel11-release2, and they must be run again on the layout that mends those items. Release 1.0 stays
+signed off at commit 0973bac and is the design that chip integration should take until then, with
+the bridge fault that the section on release 1.0 describes.
 
 Also noted, and not a sign-off item:
 
@@ -174,8 +189,9 @@ Also noted, and not a sign-off item:
   accept, and `start_last` stuck at 0 in the start edge. The bench is locked, so no test was added;
   both mutation checks pass their bars.
 - The ECO route's markers are the clock tree rule's doubled spacing, and `runs/eco-markers.rst`
-  says why they broke no rule of the kit in release 1.0; release 1.1's top shows about 2,420 of
-  them, not yet judged by sign-off. The ECO places its new cells with a site of room on either
+  says why they broke no rule of the kit in release 1.0. Release 1.1's top shows about 2,420 of
+  them, and sign-off's routing check, which holds those nets to the LEF's spacing, and its DRC
+  found none of them to break a rule (run rel11-release2). The ECO places its new cells with a site of room on either
   side and routes the nets without wires in two passes. A marker between signal nets is listed in
   its report and left to sign-off's routing, DRC and LVS checks, and only a router stop makes the
   stage route the whole level again from its guides, which at the top kept the markers through
@@ -183,10 +199,16 @@ Also noted, and not a sign-off item:
   signed-off layout is its route stage's, with no hold buffer from the ECO.
 - The partition's worst hold is +1.5 ps in shift mode at FF, from the input `obs_pop` to its
   register (run rel11-release2), under the 4 ps that the top's ECO keeps.
-- The top's shift-mode hold stage added 4,584 hold buffers in run rel11-release2 (8,296 in all
-  before routing, against 5,438 in release 1.0's final top); in run rel11-release the same count was
-  8.28% of the cell area, under the 10% limit, which is the figure to watch once the top is routed.
-  The clock tree stage added 3,385 of them, against 1,237 in release 1.0b.
+- The top holds 8,302 hold buffers in run rel11-release2, 8.15% of its cell area against the 10%
+  limit (5,438 and 6.59% in release 1.0b). The clock tree stage added 3,385 of them (1,237 in
+  release 1.0b) and the shift-mode hold stage 4,584, for the gated subtrees.
+- The top's flat shift-mode hold at FF is +0.7 ps (run rel11-release2), the thinnest margin of the
+  block, and the partition's own is +1.5 ps.
+- `tests/idle/power_groups.py` cannot split the sign-off power of release 1.1 by part: it charges
+  each SRAM's clock pin on every `clk_dfe` edge when the table gives no pin activity, which is more
+  than a gated SRAM draws, and it stops there. The idle power check passes it the simulated pin
+  activity and is not affected. The power by part on the sustained workload was therefore not
+  measured.
 - The SDC sets no `set_max_transition -clock_path`, so no own clock-slew check is run; sign-off's
   limit of 60 ps at the registers' clock pins applies.
 
