@@ -57,18 +57,39 @@ $(eval $(call openroad_stage,dpdc_top,shift_hold,build/dpdc_top/5_1_global_route
   $(TOP_TIMING) $(CHAN_VIEWS) flow/common/load_corners.tcl flow/dpdc_top/fences.tcl))
 $(eval $(call openroad_stage,dpdc_top,route,build/dpdc_top/5_2_shift_hold.odb,build/dpdc_top/5_route.odb))
 $(eval $(call eco_stages,dpdc_top,$(CHAN_VIEWS) flow/dpdc_top/fences.tcl))
-$(eval $(call openroad_stage,dpdc_top,final,build/dpdc_top/5_5_eco.odb,build/dpdc_top/6_final.odb))
+
+# Mending of what the ECO route left: slew misses of its wires, shorts at kept wires (eco_mend.tcl)
+build/dpdc_top/stamps/eco_mend.sha: build/dpdc_top/5_5_eco.odb FORCE
+	@scripts/stamp.sh dpdc_top/eco_mend build/dpdc_top/5_5_eco.odb build/dpdc_top/reports/eco_route_drc.rpt \
+	  flow/dpdc_top/eco_mend.tcl flow/common/eco_extract.tcl flow/common/load_corners.tcl flow/common/gate_views.tcl \
+	  flow/dpdc_top/settings.tcl flow/dpdc_top/fences.tcl flow/common/flow_sdc.tcl flow/common/parasitics.tcl \
+	  flow/common/load_platform.tcl flow/common/platform.mk constraints/dpdc_top.func.sdc $(CHAN_VIEWS)
+
+build/dpdc_top/5_6_eco_mend.odb: build/dpdc_top/stamps/eco_mend.sha
+	@echo "eco_mend: dpdc_top, log build/dpdc_top/logs/eco_mend.log"
+	@IN_DB=build/dpdc_top/5_5_eco.odb SPEF=build/dpdc_top/eco_mend.spef $(OPENROAD) flow/common/eco_extract.tcl \
+	  > build/dpdc_top/logs/eco_mend_extract.log 2>&1 \
+	  || { tail -20 build/dpdc_top/logs/eco_mend_extract.log; echo "eco_mend: dpdc_top extraction FAILED"; exit 1; }
+	@LEVEL=dpdc_top BUILD=build/dpdc_top IN_DB=build/dpdc_top/5_5_eco.odb SPEF=build/dpdc_top/eco_mend.spef \
+	  MARKERS=build/dpdc_top/reports/eco_route_drc.rpt OUT_DB=$@ REPORT=build/dpdc_top/reports/eco_mend.rpt \
+	  $(OPENROAD_ROUTE) flow/dpdc_top/eco_mend.tcl 2>&1 \
+	  | tee build/dpdc_top/logs/eco_mend.log | { $(PROGRESS); } \
+	  || { tail -20 build/dpdc_top/logs/eco_mend.log; echo "eco_mend: dpdc_top FAILED"; exit 1; }
+	@test -s $@ || { echo "eco_mend: dpdc_top wrote no $@"; exit 1; }
+
+$(eval $(call openroad_stage,dpdc_top,final,build/dpdc_top/5_6_eco_mend.odb,build/dpdc_top/6_final.odb))
 
 # Routing runs take more threads, and only for themselves
 build/dpdc_top/5_1_global_route.odb build/dpdc_top/5_route.odb: \
   private OPENROAD := openroad -exit -no_init -threads $(TOP_ROUTE_THREADS)
-build/dpdc_top/5_5_eco.odb: private OPENROAD_ROUTE := openroad -exit -no_init -threads $(TOP_ROUTE_THREADS)
+build/dpdc_top/5_5_eco.odb build/dpdc_top/5_6_eco_mend.odb: \
+  private OPENROAD_ROUTE := openroad -exit -no_init -threads $(TOP_ROUTE_THREADS)
 
 # Build the partition's views before any layout stage reads them
 TOP_LAYOUT_STAGES := floorplan pdn scan global_place place chains cts global_route shift_hold route eco_func \
-  eco_shift eco_route final
+  eco_shift eco_route eco_mend final
 TOP_LAYOUT_DBS := 2_floorplan 2_pdn 2_scan 3_1_global_place 3_place 3_chains 4_cts 5_1_global_route 5_2_shift_hold \
-  5_route 5_3_eco_func 5_4_eco_shift 5_5_eco 6_final
+  5_route 5_3_eco_func 5_4_eco_shift 5_5_eco 5_6_eco_mend 6_final
 $(foreach stage,$(TOP_LAYOUT_STAGES),build/dpdc_top/stamps/$(stage).sha): $(CHAN_VIEWS)
 
 $(foreach db,$(TOP_LAYOUT_DBS),build/dpdc_top/$(db).odb): export MACRO_LEFS := $(TOP_MACRO_LEFS)
