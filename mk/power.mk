@@ -39,3 +39,16 @@ check-idle-netlist:
 power-idle:
 	@WORK=$(IDLE_BUILD)/power RTL_ROOT=$(IDLE_RTL_ROOT) tests/idle/power.sh $(IDLE_TOP_NETLIST) \
 	  $(IDLE_CHAN_NETLIST) $(IDLE_TOP_SPEF) $(IDLE_CHAN_SPEF) $(IDLE_SDC)
+
+# Power of the sustained workload by level, unit, group and clock part, from the top's sign-off run
+# Sign-off's power check writes each leaf cell's power; its table gives no macro pin activity.
+POWER_SIGNOFF ?= build/signoff/dpdc_top/power
+POWER_MACRO_LIBS := $(foreach name,fakeram_256x128 fakeram_256x64 fakeregfile_128x64,$(PLATFORM_DIR)/lib/NLDM/$(name).lib)
+.PHONY: power-parts
+power-parts:
+	@test -s $(POWER_SIGNOFF)/instances.tsv || { echo "power-parts: FAIL no $(POWER_SIGNOFF)/instances.tsv"; exit 1; }
+	@mkdir -p build/checks
+	@python3 tests/idle/power_groups.py --instances $(POWER_SIGNOFF)/instances.tsv \
+	  --groups $(POWER_SIGNOFF)/clocks.log --level top --fold --units 12 --macro-liberty $(POWER_MACRO_LIBS) \
+	  --cell-liberty $(wildcard $(PLATFORM_DIR)/lib/NLDM/asap7sc7p5t_*_TT_nldm_*.lib*) \
+	  | tee build/checks/power_parts.txt

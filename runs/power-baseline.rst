@@ -21,7 +21,11 @@ the clock and sequential cells in ``power/clocks.log``. ``tests/idle/power_group
 tables up by group and by unit. A cell belongs to the clock network when its output carries a clock
 (buffers, inverters and gates of the trees), and to the registers when it is a flop or latch.
 The macro Liberty views charge 1.345 pJ on each edge of each clock pin and almost nothing for an
-access, so the clock pins' share is that energy on every ``clk_dfe`` edge, 1.653 mW a pin.
+access, so the clock pins' share is that energy on every ``clk_dfe`` edge, 1.653 mW a pin. In
+release 1.0 every macro clock pin took every edge; the script now takes that assumption only when
+it is given ``--macro-clock-period 1.6276e-9``, as these figures were made, and otherwise, without
+pin activity in the table, keeps a macro's internal and switching power as one group, since a
+gated clock pin takes fewer edges than its clock.
 
 .. list-table:: Sustained workload at TT by group, mW (run power-baseline from release-1.0b sign-off)
    :header-rows: 1

@@ -7,7 +7,8 @@ import gzip
 import re
 import sys
 
-GROUPS = ("clock network", "registers", "logic", "macro clock pins", "macro access", "leakage")
+GROUPS = ("clock network", "registers", "logic", "macro clock pins", "macro access", "macro clock and access",
+          "leakage")
 MACROS = ("fakeram_256x128", "fakeram_256x64", "fakeregfile_128x64")
 
 
@@ -96,8 +97,10 @@ def main():
                         help="instance, cell, internal, switching, leakage, total [, group, clock_pins]")
     parser.add_argument("--groups", help="GROUP lines naming the clock and sequential instances")
     parser.add_argument("--macro-liberty", nargs="*", default=[])
-    parser.add_argument("--macro-clock-period", type=float, default=1.6276e-9,
-                        help="period of the macro clocks when the table gives no clock pin activity, in seconds")
+    parser.add_argument("--macro-clock-period", type=float,
+                        help="period of the macro clocks when the table gives no clock pin activity, in seconds; "
+                             "without it and without that activity, a macro's internal and switching power stay "
+                             "one group, since a gated clock pin takes fewer edges than its clock")
     parser.add_argument("--level", default="top", help="name of the level whose cells have no prefix")
     parser.add_argument("--units", type=int, default=40)
     parser.add_argument("--fold", action="store_true", help="add up units that differ only in their number")
@@ -135,8 +138,18 @@ def main():
                     fail(f"no clock pin energy for {cell}; give its Liberty view")
                 if "clock_pins" in columns:
                     densities = dict(item.split("=") for item in fields[columns["clock_pins"]].split(","))
-                else:
+                elif arguments.macro_clock_period:
                     densities = {pin: 2 / arguments.macro_clock_period for pin in energy[cell]}
+                else:
+                    shares["macro clock and access"] = internal + switching
+                    shares["leakage"] = leakage
+                    totals[level].update(shares)
+                    unit = unit_of(local, group)
+                    if arguments.fold:
+                        unit = re.sub(r"\d+$", "*", unit)
+                    units[level][unit].update(shares)
+                    macros.append((instance, cell, None, internal + switching, leakage, "no pin activity"))
+                    continue
                 if set(densities) != set(energy[cell]):
                     fail(f"{instance} has the clock pins {sorted(densities)}, its Liberty view {sorted(energy[cell])}")
                 pin_power = {pin: energy[cell][pin] * float(density) for pin, density in densities.items()}
@@ -171,16 +184,16 @@ def main():
     levels = sorted(totals, key=lambda name: (name != arguments.level, name))
     print(f"power_groups: {rows} instances, {sum(sum(t.values()) for t in totals.values()) * 1e3:.3f} mW")
     print()
-    print(f"{'group, mW':20} " + " ".join(f"{level:>10}" for level in levels) + f" {'all':>10}")
+    print(f"{'group, mW':24} " + " ".join(f"{level:>10}" for level in levels) + f" {'all':>10}")
     for group in GROUPS:
         if any(group in totals[level] for level in levels):
             values = [totals[level][group] for level in levels]
-            print(f"{group:20} " + " ".join(f"{v * 1e3:10.3f}" for v in values) + f" {sum(values) * 1e3:10.3f}")
+            print(f"{group:24} " + " ".join(f"{v * 1e3:10.3f}" for v in values) + f" {sum(values) * 1e3:10.3f}")
     values = [sum(totals[level].values()) for level in levels]
-    print(f"{'total':20} " + " ".join(f"{v * 1e3:10.3f}" for v in values) + f" {sum(values) * 1e3:10.3f}")
+    print(f"{'total':24} " + " ".join(f"{v * 1e3:10.3f}" for v in values) + f" {sum(values) * 1e3:10.3f}")
 
     # print the units of the level and of its first partition
-    short = ("clock", "regs", "logic", "mac clk", "mac acc", "leak")
+    short = ("clock", "regs", "logic", "mac clk", "mac acc", "mac all", "leak")
     for level in levels[:2]:
         print()
         print(f"{'unit of ' + level:28} " + " ".join(f"{s:>8}" for s in short) + f" {'total':>8}")
@@ -212,7 +225,8 @@ def main():
         print()
         print(f"{'macro, mW':18} {'cell':20} {'clock pins':>10} {'access':>8} {'leakage':>8}  each clock pin")
         for instance, cell, clock, access, leakage, pins in sorted(macros):
-            print(f"{instance:18} {cell:20} {clock * 1e3:10.4f} {access * 1e3:8.4f} {leakage * 1e3:8.4f}  {pins}")
+            clock_text = "-" if clock is None else f"{clock * 1e3:.4f}"
+            print(f"{instance:18} {cell:20} {clock_text:>10} {access * 1e3:8.4f} {leakage * 1e3:8.4f}  {pins}")
 
 
 if __name__ == "__main__":
