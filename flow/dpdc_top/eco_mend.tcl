@@ -2,7 +2,7 @@
 #
 # Usage: LEVEL=dpdc_top BUILD=... IN_DB=... SPEF=... MARKERS=... OUT_DB=... REPORT=... openroad eco_mend.tcl
 # Reads the database of the ECO route with parasitics extracted from its wires (eco_extract.tcl), and
-#  - repairs the slew and capacitance misses that the routed wires give, as the repair sessions do,
+#  - mends each slew miss that the routed wires give at its driver,
 #  - takes the wires off both nets of every short between signal nets in the ECO route's markers
 #    (MARKERS), and off every net whose kept wires lie over a pin of a cell that this stage placed or
 #    that such a short touches,
@@ -45,7 +45,15 @@ set_routing_layers -signal $min_routing_layer-$max_routing_layer \
   -clock $min_clock_routing_layer-$max_routing_layer
 set_global_routing_layer_adjustment $min_routing_layer-$max_routing_layer $global_route_adjustment
 
-# Each net's pins and their places, to find the nets that the repair touched
+# A master's footprint: its name without the threshold-voltage flavour
+# The kit draws the LVT, RVT and SLVT flavours of a cell alike, pins included, so a swap between them
+# needs no new placement or routing.
+proc footprint {master_name} {
+  regsub {_ASAP7_75t_[A-Z]+$} $master_name {} name
+  return $name
+}
+
+# Each net's pins, their places and their cells' footprints, to find the nets that the repair touched
 proc net_signatures {block} {
   set signatures [dict create]
   foreach net [$block getNets] {
@@ -55,7 +63,7 @@ proc net_signatures {block} {
     set pins {}
     foreach iterm [$net getITerms] {
       set inst [$iterm getInst]
-      lappend pins "[$inst getName]/[[$iterm getMTerm] getName]@[join [$inst getLocation] ,]/[[$inst getMaster] getName]"
+      lappend pins "[$inst getName]/[[$iterm getMTerm] getName]@[join [$inst getLocation] ,]/[footprint [[$inst getMaster] getName]]"
     }
     foreach bterm [$net getBTerms] {
       lappend pins [$bterm getName]
@@ -195,12 +203,16 @@ puts $report [format "before: setup SS %s ps, hold FF %s ps, slew and capacitanc
   [worst_slack max SS] [worst_slack min FF] [join [limit_misses] " / "]]
 report_check_types -max_slew -max_capacitance -violators
 
-# Repair slew misses by upsizing the driver
+# Repair slew misses at their drivers
 # repair_design finds such a pin on the routed wires but changes nothing there (3 nets "repaired", no
 # cell resized or added, in a trial on run rel11-release2's ECO database), since it judges the nets
 # that it repairs on its own estimates (EST-0027); the ECO's repair sessions left place4642/Y so.
-# Each driver of a pin over the limit therefore takes the smallest master of its family whose slew,
-# on the same extracted wire, is under 95% of the limit, a margin for the wires that are routed again.
+# Each driver of a pin over the limit therefore takes the first master, in the order below, whose
+# slew on the same extracted wire is under 95% of the limit, a margin for wires that are routed again:
+# first a faster flavour of the same cell, which keeps its place and wires, then a stronger cell of
+# its family and flavour, which is placed and routed again. In a trial on the same database,
+# place4642 as BUFx3 (LVT) was routed again with 11 cut spacing markers on V6 that the router's two
+# passes left, while BUFx2 in SLVT reads 278.8 ps against 323.7.
 set mend_slew_target 0.95
 proc slew_violators {} {
   with_output_to_variable text {
@@ -217,27 +229,30 @@ proc slew_violators {} {
   }
   return $pins
 }
-proc family_masters {master_name} {
-  if {![regexp {^([A-Za-z0-9]+?)x[0-9p]+f?(_ASAP7_75t_[A-Z]+)$} $master_name -> family suffix]} {
+proc drive_masters {master_name} {
+  if {![regexp {^([A-Za-z0-9]+?)x[0-9p]+f?_ASAP7_75t_([A-Z]+)$} $master_name -> family flavour]} {
     return {}
   }
-  set candidates {}
-  foreach cell [get_lib_cells */${family}x*${suffix}] {
+  set faster [dict get {R {L SL} L {SL} SL {}} $flavour]
+  set candidates [lmap other $faster {expr {"[footprint $master_name]_ASAP7_75t_$other"}}]
+  set stronger {}
+  foreach cell [get_lib_cells */${family}x*_ASAP7_75t_$flavour] {
     set name [get_name $cell]
-    if {![regexp "^${family}x\[0-9p\]+f?${suffix}\$" $name]} {
+    if {![regexp "^${family}x\[0-9p\]+f?_ASAP7_75t_$flavour\$" $name]} {
       continue
     }
+    dict set stronger $name [get_property $cell area]
+  }
+  lappend candidates {*}[dict keys [lsort -real -stride 2 -index 1 $stronger]]
+  return [lmap name $candidates {
     set barred 0
     foreach pattern $::env(REPAIR_DONT_USE) {
       if {[string match $pattern $name]} {
         set barred 1
       }
     }
-    if {!$barred} {
-      dict set candidates $name [get_property $cell area]
-    }
-  }
-  return [dict keys [lsort -real -stride 2 -index 1 $candidates]]
+    expr {$barred || ![llength [get_lib_cells -quiet */$name]] ? [continue] : $name}
+  }]
 }
 remove_fillers
 foreach violator [slew_violators] {
@@ -251,8 +266,9 @@ foreach violator [slew_violators] {
   set master_before [get_name [get_lib_cells -of_objects $inst]]
   set area_before [get_property [lindex [get_lib_cells -of_objects $inst] 0] area]
   set done 0
-  foreach master [family_masters $master_before] {
-    if {[get_property [lindex [get_lib_cells */$master] 0] area] <= $area_before} {
+  foreach master [drive_masters $master_before] {
+    if {[footprint $master] ne [footprint $master_before]
+        && [get_property [lindex [get_lib_cells */$master] 0] area] <= $area_before} {
       continue
     }
     replace_cell $inst_name $master
@@ -265,7 +281,7 @@ foreach violator [slew_violators] {
     $master_before [get_name [get_lib_cells -of_objects $inst]] [get_property $pin slew_max] \
     [expr {$done ? "" : ", above the target"}]]
 }
-puts $report [format "after upsizing, on the extracted wires: setup SS %s ps, hold FF %s ps, slew and capacitance misses %s" \
+puts $report [format "after the driver repairs, on the extracted wires: setup SS %s ps, hold FF %s ps, slew and capacitance misses %s" \
   [worst_slack max SS] [worst_slack min FF] [join [limit_misses] " / "]]
 
 # Place only the new and resized cells, with a site of room on either side (eco_repair.tcl)
@@ -277,7 +293,7 @@ foreach inst [$block getInsts] {
     continue
   }
   if {[dict exists $masters_before $name]
-      && [lindex [dict get $masters_before $name] 0] eq [[$inst getMaster] getName]} {
+      && [footprint [lindex [dict get $masters_before $name] 0]] eq [footprint [[$inst getMaster] getName]]} {
     if {[$inst getPlacementStatus] eq "PLACED"} {
       $inst setPlacementStatus LOCKED
       lappend locked $inst
