@@ -7,7 +7,7 @@ that shows it. Findings 1 to 9 come from the review of the plan. Findings 10 to
 14 come from a second review of the specification. Rows 15 to 22 record changes
 and faults found since the plan was reviewed. Rows 23 to 25 are findings 10 to
 12 of the review of the release 1.1 plan, which adds clock gating for power,
-and rows 26 to 31 faults found while building it.
+and rows 26 to 32 faults found while building it.
 The last column names the testbench runs
 (``test=NAME``) that check each case, or, where no run of the testbench can see
 the fault, the flow run or check that covers it (see ``runs/README.rst``).
@@ -308,8 +308,8 @@ the fault, the flow run or check that covers it (see ``runs/README.rst``).
        again left markers between six signal nets.
      - medium
      - The ECO route takes the full route of the level from its saved
-       guides whenever the router stops, as it already did for markers
-       between signal nets.
+       guides whenever the router stops. Markers between signal nets are
+       listed in its report and judged by sign-off (row 32).
      - run rel11-release (the partition's ECO stage)
    * - 31
      - A bridged read of chain 12 decoded inside its capture's ERROR window
@@ -325,6 +325,22 @@ the fault, the flow run or check that covers it (see ``runs/README.rst``).
        say how each value holds through its own reset.
      - ``test=conflicts`` (task ``error_read_across_dfe_reset``), gate-level
        runs and crossings of run rel11-release2
+   * - 32
+     - The top's ECO route left an M2 short between the output net of a
+       new shift-mode hold buffer and a kept net whose M2 wire ran over
+       that output pin, and the ECO left ``place4642/Y`` 3.7 ps over the
+       slew limit at SS: ``repair_design`` found the pin on the routed
+       wires and changed nothing.
+     - high
+     - A mending stage of the top after the ECO route gives the driver
+       of each slew miss a faster flavour of the same cell, or else a
+       stronger cell, until its slew on the extracted wire is under 95% of
+       the limit, takes the wires off both nets of each short in the
+       router's markers and off every kept net whose M1 or M2 wire lies
+       over a pin of a cell that it moves or touches so, and routes those
+       nets again.
+     - sign-off's routing, LVS and electrical checks of run
+       rel11-release2b
 
 The review also checked and found to hold the sample rates, the word layouts
 against the macro widths, the macro sizes against their LEFs, the port budgets,
