@@ -19,11 +19,11 @@ dpdc_top,core_area_um2,110812
 dpdc_top,die_area_um2,113768
 dpdc_top,excepted_endpoints,846
 dpdc_top,exceptions,26
-dpdc_top,hold_slack_ns,0.005003
+dpdc_top,hold_slack_ns,0.005273
 dpdc_top,max_delays_ns,6.4414
 dpdc_top,period_ns,0.8138
-dpdc_top,power_mw,44.7459
+dpdc_top,power_mw,44.746
 dpdc_top,setup_slack_ns,0.108025
 dpdc_top,synth_cells,44360
 dpdc_top,timed_endpoints,43155
-dpdc_top,wire_length_um,414024
+dpdc_top,wire_length_um,414025
