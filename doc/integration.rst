@@ -10,16 +10,15 @@ macros, and you place it as one block. The function, ports and registers are
 given in the Bornholm-DPDC specification and the Bornholm-DPDC interface
 document.
 
-The figures in this guide come from run release-1.0b, the build of release
-1.0, in which both levels passed sign-off (SIGNOFF PASS) and their release
-runs. Release 1.0 is the release to integrate. Note that a bridged read that
-must get ERROR (a buffer under capture) can be answered OKAY with 0 in release
-1.0 when ``rst_dfe_n`` falls within about four ``clk_dfe`` cycles after the
-readout's answer, so firmware should not rely on that ERROR across a
-``clk_dfe`` reset. Release 1.1, which gates idle clocks and mends that fault, is
-not signed off at the top yet, and the section on release 1.1 below says what
-changes for you when it is. The items that are still open are
-listed at the end.
+Release 1.1 is the release to integrate. Both of its levels passed sign-off
+(SIGNOFF PASS) and their release runs in run rel11-release2b, and the figures
+in this guide come from that run unless a table names release 1.0 (run
+release-1.0b). Release 1.1 changes no port and no function of the block; it
+gates idle clocks, and it mends a fault of release 1.0 in which a bridged read
+that must get ERROR (a buffer under capture) can be answered OKAY with 0 when
+``rst_dfe_n`` falls within about four ``clk_dfe`` cycles after the readout's
+answer. The section on release 1.1 below says what changed against release
+1.0. No item is open; the estimates are listed at the end.
 
 Hand-off views
 --------------
@@ -93,19 +92,19 @@ attribute of a model is not the outline, so take the size from the LEF.
      - SLVT share (limit 35%)
      - Run
    * - ``dpdc_top``
-     - 43,484
-     - 6,011.76
-     - 5,438 (396.43 um2)
-     - 6.59%
-     - 1.78% (775 cells)
-     - release-1.0b
+     - 53,782
+     - 7,425.24
+     - 8,302 (605.22 um2)
+     - 8.15%
+     - 1.56% (839 cells)
+     - rel11-release2b
    * - ``dpdc_chan``
-     - 26,642
-     - 4,027.49
-     - 788 (57.45 um2)
-     - 1.43%
-     - 10.42% (2,777 cells)
-     - release-1.0b
+     - 27,567
+     - 4,136.58
+     - 759 (55.33 um2)
+     - 1.34%
+     - 13.46% (3,710 cells)
+     - rel11-release2b
 
 Flat timing from the views
 ~~~~~~~~~~~~~~~~~~~~~~~~~~
@@ -173,7 +172,7 @@ four tracks (0.192 um) apart. A signal pin is 0.024 um wide and reaches
 0.084 um into the die. Each clock pin sits at the middle of its edge and is
 0.240 um long.
 
-.. list-table:: Pin centres in the LEF of run release-1.0b, in um from the lower-left corner
+.. list-table:: Pin centres in the LEF of run rel11-release2b (as in release-1.0b), in um from the lower-left corner
    :header-rows: 1
 
    * - Edge and layer
@@ -291,15 +290,17 @@ Clocks
 Each clock enters at the middle of its edge. The three functional clocks are
 asynchronous to each other, and each crossing between them is synchronized
 inside the block, so declare them asynchronous in your constraints. The block
-contains one clock gate in each partition and no clock mux. In shift mode you
-drive one 100 MHz test clock (``clk_scan``) into all three clock ports.
+contains 133 clock gates at the top and three in each partition, and no clock
+mux. In shift mode you drive one 100 MHz test clock (``clk_scan``) into all
+three clock ports, and ``test_mode`` holds every gate open.
 
 The insertion delay below runs from the clock port, driven by a
 ``BUFx4_ASAP7_75t_R`` as the SDC models it, to every flop, latch and macro
-clock pin, partitions included. It comes from the project's clock tree check on
-the flat netlist with its parasitics (run release-1.0b).
+clock pin, partitions included, and behind the gates. It comes from the
+project's clock tree check on the flat netlist with its parasitics (run
+rel11-release2b).
 
-.. list-table:: Insertion delay and skew across the hierarchy (ps, run release-1.0b)
+.. list-table:: Insertion delay and skew across the hierarchy (ps, run rel11-release2b)
    :header-rows: 1
 
    * - Clock
@@ -314,29 +315,29 @@ the flat netlist with its parasitics (run release-1.0b).
    * - ``clk_orx``
      - west
      - 813.8 (1228.8 MHz)
-     - 16,621
-     - 373.9 to 429.2, mean 395.9
-     - 55.3
-     - 228.7 to 251.9, mean 238.9
-     - 23.2
+     - 16,628
+     - 390.0 to 438.3, mean 401.9
+     - 48.3
+     - 233.1 to 261.2, mean 242.7
+     - 28.1
      - insertion 595 at SS, skew 100
    * - ``clk_dfe``
      - north
      - 1627.6 (614.4 MHz)
-     - 7,102
-     - 316.2 to 372.2, mean 338.7
-     - 56.0
-     - 188.5 to 239.8, mean 205.6
-     - 51.4
+     - 8,277
+     - 374.3 to 440.3, mean 406.9
+     - 66.0
+     - 230.1 to 277.0, mean 254.3
+     - 46.9
      - insertion 595 at SS, skew 100
    * - ``hclk``
      - south
      - 4000 (250 MHz)
-     - 735
-     - 356.6 to 368.7, mean 362.5
-     - 12.2
-     - 208.2 to 219.5, mean 213.3
-     - 11.2
+     - 736
+     - 399.2 to 426.6, mean 407.4
+     - 27.4
+     - 231.1 to 247.2, mean 237.4
+     - 16.1
      - skew 100
 
 The port budgets count from the clock's mean arrival at the registers, so the
@@ -347,7 +348,7 @@ from the mean over all sinks above. The budgets count from the register nearest
 this mean. The last column gives how far the port registers lie from it, which
 is the skew that your side of each interface sees within its budget.
 
-.. list-table:: Mean clock arrival at the top's registers (ps, sign-off, run release-1.0b)
+.. list-table:: Mean clock arrival at the top's registers (ps, sign-off, run rel11-release2b)
    :header-rows: 1
 
    * - Clock
@@ -356,25 +357,25 @@ is the skew that your side of each interface sees within its budget.
      - FF
      - Port registers, largest distance from the mean
    * - ``clk_orx``
-     - 382.8
-     - 291.0
-     - 238.6
-     - 4.6 (64 registers, limit 40.7)
+     - 410.1
+     - 305.2
+     - 245.0
+     - 4.4 (64 registers, limit 40.7)
    * - ``clk_dfe``
-     - 338.0
-     - 251.4
-     - 205.2
-     - 17.5 (70 registers, limit 81.4)
+     - 407.4
+     - 308.9
+     - 254.8
+     - 19.2 (70 registers, limit 81.4)
    * - ``hclk``
-     - 362.5
-     - 268.6
-     - 213.3
-     - 5.5 (90 registers, limit 200)
+     - 407.4
+     - 299.9
+     - 237.4
+     - 9.1 (90 registers, limit 200)
    * - ``clk_scan``
-     - 342.5
-     - 254.9
-     - 207.6
-     - 49.8 (831 registers, limit 500)
+     - 407.5
+     - 308.0
+     - 252.9
+     - 26.1 (834 registers, limit 500)
 
 Port budgets
 ------------
@@ -447,10 +448,12 @@ Both modes set a hold uncertainty of 8 ps and a setup uncertainty of 25 ps on
 ``clk_orx``, 40 ps on ``clk_dfe`` and 100 ps on ``hclk`` and ``clk_scan``. Cells
 and nets are derated by 5% early and late, and the SRAM macros by 15%.
 
-In the top's sign-off of func mode (run release-1.0b), the worst setup path at
-SS starts at an ORx input (``orx_data[17]`` to its port register) with
-+88.7 ps of slack. The worst hold path at FF, +6.9 ps, lies inside the block
-(``u_pp_pair.macro_write[1]`` to a scan input in the capture writer).
+In the top's sign-off of func mode (run rel11-release2b), the worst setup path
+at SS ends at a scan output (``u_chan1/scan_out[1]`` to ``scan_out[5]``, +108.0
+ps), and the worst path from a functional input, at TT and FF, starts at
+``orx_data[4]`` (+310.7 ps at TT). The worst hold path at FF, +5.3 ps, lies
+inside the block (``u_capture_writer.write_pair[4]`` to a scan input in the
+capture writer).
 
 Resets
 ------
@@ -538,12 +541,12 @@ chains 16 to 19 through the top.
      - one 100 MHz test clock into all three clock ports
      - ``dpdc_top.shift.sdc``
 
-``test_mode`` bypasses the reset synchronizers and holds the clock gate of each
-partition open, and ``scan_en`` selects the scan input of each flop. The
+``test_mode`` bypasses the reset synchronizers and holds every clock gate
+open, and ``scan_en`` selects the scan input of each flop. The
 repository constrains no capture mode and generates no ATPG patterns, so both
 are left to the SoC test flow.
 
-.. list-table:: Chain map (scan_chains.txt of run release-1.0b)
+.. list-table:: Chain map (scan_chains.txt of run rel11-release2b)
    :header-rows: 1
 
    * - Chains
@@ -567,9 +570,9 @@ are left to the SoC test flow.
    * - 2, 6, 10, 14
      - ``u_chan0`` to ``u_chan3``
      - ``clk_orx``
-     - 1,028
+     - 1,029
      - 0
-     - in phase
+     - inverted
    * - 3, 7, 11, 15
      - ``u_chan0`` to ``u_chan3``
      - ``clk_orx`` (969 flops), then the lockup latch, then ``clk_dfe``
@@ -580,27 +583,27 @@ are left to the SoC test flow.
    * - 16
      - top
      - ``clk_orx``
-     - 395
+     - 398
      - 0
-     - inverted
+     - in phase
    * - 17
      - top
      - ``clk_dfe``
-     - 3,422
-     - 676
+     - 4,010
+     - 1,252
      - in phase
    * - 18
      - top
      - ``clk_dfe``
-     - 3,422
-     - 674
-     - in phase
+     - 4,009
+     - 1,264
+     - inverted
    * - 19
      - top
      - ``hclk``
-     - 733
+     - 734
      - 0
-     - inverted
+     - in phase
 
 The last chain of each partition passes from its ``clk_orx`` flops to its
 ``clk_dfe`` flops through the lockup latch ``scan_lockup3``
@@ -609,51 +612,65 @@ other chains stay within one domain. The falling-edge flops, which launch the
 macro inputs, stand ahead of the rising-edge flops of their chain. Each scan
 flop passes its inverted output on and the latch does not invert, so a chain
 with an odd number of flops delivers the inverse of the bit shifted in. The
-longest chains hold 3,422 flops, so one load takes 3,422 shift cycles
-(34.2 us at 100 MHz).
+longest chain holds 4,010 flops, so one load takes 4,010 shift cycles
+(40.1 us at 100 MHz).
 
 The shift SDC creates one clock on all three clock ports, which assumes that
 the test clock reaches them together. Any skew that the SoC adds between the
 three ports comes out of the shift-mode hold margin of the block, which is
-+4.7 ps at FF in sign-off (run release-1.0b), so drive the three ports from one
-point with matched delay. The shift-mode removal margin of the reset ports is
-+58.7 ps at SS and +24.2 ps at FF (sign-off, run release-1.0b).
++5.3 ps at FF in sign-off (run rel11-release2b), so drive the three ports from
+one point with matched delay. The shift-mode removal margin of the reset ports
+is +38.5 ps at SS and +22.3 ps at FF (sign-off, run rel11-release2b).
 
 The scan shift simulation (``make check-scan-dpdc_top``) shifted a random
 pattern through all 20 chains of the final netlists of both levels, with
 ``test_mode`` and ``scan_en`` at 1 and the reset ports high, and found no wrong
-or unknown bit (run release-1.0b).
+or unknown bit (run rel11-release2b).
 
 Power and IR drop
 -----------------
 
 The block has one supply, ``VDD`` at 0.7 V nominal, with its ground ``VSS``.
 The power figures are averages over the sustained workload run of the
-testbench (test ``workload``, seed 1, 223.8 us in run release-1.0b) in func mode
-at TT. The activity comes from a simulation of the final netlist without cell
-delays, so glitch power is left out.
+testbench (test ``workload``, seed 1, 223.8 us in run rel11-release2b) in func
+mode at TT. The activity comes from a simulation of the final netlist without
+cell delays, so glitch power is left out.
 
-.. list-table:: Power of ``dpdc_top`` (mW)
+.. list-table:: Power of ``dpdc_top`` (mW, release 1.1, run rel11-release2b; release 1.0 from run release-1.0b)
    :header-rows: 1
 
    * - Part
-     - Power
+     - Release 1.1
+     - Release 1.0
      - Source
    * - Top cells
+     - 8.8
      - 12.9
-     - Liberty, run release-1.0b
+     - Liberty
    * - 20 SRAM macros, Liberty
+     - 6.1
      - 39.0
-     - typical Liberty of the macros, run release-1.0b
+     - typical Liberty of the macros
    * - 20 SRAM macros, counted power
+     - 26.4
      - 26.4
      - added by sign-off, see the next table
    * - Four partitions
-     - 6.8
-     - 1.710 mW each, run release-1.0b
+     - 3.5 (0.865 each)
+     - 6.8 (1.710 each)
+     - each partition's own sign-off
    * - Total
+     - 44.7
      - 85.1
-     - run release-1.0b
+     - sign-off's power check
+
+``make power-parts`` splits the top's own cells and macros further. In release
+1.1 they draw 14.9 mW: clock network 4.41 mW, registers 3.85, logic 0.51,
+macros (clock pins and access together, since sign-off's table gives no pin
+activity) 3.49, leakage 2.63 (2.58 of it the macros). The clock network is made
+of 1,800 tree buffers and inverters (3.85 mW), 1,191 delay buffers (0.44 mW),
+133 clock gates (0.03 mW) and 22 pin buffers (0.10 mW). Of the macros, the two
+register files draw 3.36 mW, since their write clocks run free.
 
 .. list-table:: Macro power counted for IR analysis
    :header-rows: 1
@@ -686,8 +703,8 @@ delays, so glitch power is left out.
 
 The counted power is set under ``[power.macro_mw]`` in
 ``signoff/dpdc_top.limits.toml``. Sign-off adds it to the Liberty power of each
-macro instance, so the SRAM macros stand for 65.4 mW of the top's 85.1 mW in
-both the power figure and the IR analysis.
+macro instance, so the SRAM macros stand for 32.5 mW of the top's 44.7 mW in
+both the power figure and the IR analysis (65.4 of 85.1 mW in release 1.0).
 
 The static IR-drop limit of 3% per rail is shared between the levels, because
 their drops add. At the 0.7 V nominal supply the limit is 21 mV.
@@ -703,20 +720,20 @@ their drops add. At the 0.7 V nominal supply the limit is 21 mV.
      - Run
    * - ``dpdc_top``, mesh to cells and partition pins
      - 2% (14 mV)
-     - 1.16% (8.09 mV)
-     - 1.17% (8.17 mV)
+     - 0.76% (5.35 mV)
+     - 0.89% (6.24 mV)
      - 204 ``VDD`` and 192 ``VSS`` points under the bumps
-     - release-1.0b
+     - rel11-release2b
    * - ``dpdc_chan``, M5 pins to cells
      - 1% (7 mV)
-     - 0.29% (2.00 mV)
-     - 0.25% (1.75 mV)
+     - 0.16% (1.15 mV)
+     - 0.15% (1.03 mV)
      - its 26 M5 pin shapes of each net
-     - release-1.0b
+     - rel11-release2b
    * - Sum
      - 3% (21 mV)
-     - 1.45%
-     - 1.42%
+     - 0.93%
+     - 1.04%
      -
      -
 
@@ -737,7 +754,7 @@ figures of this guide as follows.
   of any path that starts or ends at a macro pin is therefore an estimate. The
   port arcs of the timing models start or end at the flops next to the ports,
   not at a macro.
-* Power and IR drop. The 65.4 mW of the SRAM macros is the typical Liberty's
+* Power and IR drop. The 32.5 mW of the SRAM macros is the typical Liberty's
   power plus the counted power, so the top's power figure and its IR drop are
   estimates.
 * Layout. The top's GDS holds the three SRAM cells empty, and sign-off's DRC
@@ -749,11 +766,11 @@ figures of this guide as follows.
 
 Sign-off of the top also times the partitions by their timing models, not
 flat, and their internal paths are signed off at their own level (setup
-+10.1 ps at SS, hold +8.0 ps at FF in shift mode, run release-1.0b). The
++22.3 ps at SS, hold +1.5 ps at FF in shift mode, run rel11-release2b). The
 project's flat timing check reads both netlists and SPEF files instead. It met
-both modes at SS, TT and FF, with a setup slack of +10.1 ps at SS inside the
-partitions, and hold slacks at FF of +6.9 ps in func mode and +4.7 ps in shift
-mode (run release-1.0b).
+both modes at SS, TT and FF, with a setup slack of +22.3 ps at SS inside the
+partitions, and hold slacks at FF of +3.3 ps in func mode and +0.7 ps in shift
+mode (run rel11-release2b).
 
 Release 1.1
 -----------
@@ -772,10 +789,10 @@ what it clocks. What changes for you is the following.
   branches, and each SRAM and its gate hang on a leaf of the ungated tree.
   Note that a gate's enable is a setup path to the gate's clock pin, which sees
   the clock ahead of the flops behind it. The project's reports list these
-  paths as a class of their own, and the flat timing of run rel11-release2
+  paths as a class of their own, and the flat timing of run rel11-release2b
   met them with +66.0 ps at SS.
 
-  .. list-table:: Insertion delay and skew across the hierarchy, release 1.1 (ps, run rel11-release2)
+  .. list-table:: Insertion delay and skew across the hierarchy, release 1.1 (ps, run rel11-release2b)
      :header-rows: 1
 
      * - Clock
@@ -807,7 +824,7 @@ what it clocks. What changes for you is the following.
   falling arc, as sign-off and every timing session of this project do
   (``flow/common/gate_views.tcl`` writes such a copy). The project's scan
   check shifted a pattern through all 20 chains of the layout of run
-  rel11-release2.
+  rel11-release2b.
 * Partition. ``dpdc_chan`` has one more input, ``ctl_wake``, on its east
   edge, which the top drives. It changes nothing at the block's boundary.
 * Resets. A ``clk_dfe`` reset keeps the readout's read word and error flag, so
@@ -817,10 +834,10 @@ what it clocks. What changes for you is the following.
   that firmware reads are unchanged.
 * Power. On the sustained workload at TT the block draws 44.7 mW against
   85.1 mW, and a partition 0.87 mW against 1.71 mW (sign-off, run
-  rel11-release2). An idle channel clocks 23 registers against 256, and the
+  rel11-release2b). An idle channel clocks 23 registers against 256, and the
   idle block draws 16.3 mW against 57.1 mW (own script at TT, same run).
 
-  .. list-table:: Idle power of release 1.1 by group (mW, TT, run rel11-release2)
+  .. list-table:: Idle power of release 1.1 by group (mW, TT, run rel11-release2b)
      :header-rows: 1
 
      * - Group
@@ -856,18 +873,13 @@ what it clocks. What changes for you is the following.
        - 0.31
        - 16.27
 
-  The split of the sustained workload's 44.7 mW by part was not measured,
-  because the script that adds up sign-off's power table takes every SRAM
-  clock pin as toggling on each ``clk_dfe`` edge, which gated SRAMs do not.
+  The sustained workload's 44.7 mW by part is given under Power and IR drop.
   The baseline of release 1.0 by part and group is in
   ``runs/power-baseline.rst``.
 
 Open items
 ----------
 
-Sign-off lists no open item for release 1.0. For release 1.1,
-``signoff/pending`` lists the three items on which the top failed sign-off in
-run rel11-release2: one M2 short left by its post-route ECO (routing and LVS)
-and one pin 3.7 ps over the slew limit at SS.
+Sign-off lists no open item for release 1.1 or for release 1.0.
 The estimates that follow from the typical-only SRAM views are described under
 SRAM views and estimates.

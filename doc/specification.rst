@@ -1359,13 +1359,13 @@ power-baseline describes.
      - Release 1.1
    * - ``dpdc_chan``, sign-off, sustained workload
      - 1.71 mW (release-1.0b)
-     - 0.87 mW (rel11-chan, rel11-release2)
+     - 0.87 mW (rel11-chan, rel11-release2b)
    * - ``dpdc_top``, sign-off, sustained workload
      - 85.1 mW (release-1.0b)
-     - 44.7 mW (rel11-release2, not signed off)
+     - 44.7 mW (rel11-release2b)
    * - idle power of the block, own script
      - 57.1 mW (power-baseline)
-     - 16.3 mW (rel11-release2)
+     - 16.3 mW (rel11-release2b)
    * - registers clocked in an idle channel
      - 256 (netlist), 259 (RTL)
-     - 23 (RTL, and the routed netlists of rel11-release2)
+     - 23 (RTL, and the routed netlists of rel11-release2b)

@@ -8,22 +8,20 @@ channels (band A, band B and the two third-order intermodulation products) each 
 decimate the 2457.6 Msps ORx stream by four. The block is built in ASAP7 at 1228.8 MHz as a top level
 `dpdc_top` with 20 SRAM macros and four hardened copies of the channel partition `dpdc_chan`.
 
-![Top level of release 1.0: logic cells, macro and partition outlines with their pins, clock trees](runs/img/dpdc_top_final_small.png)
+![Top level of release 1.1: logic cells, macro and partition outlines with their pins, clock trees](runs/img/dpdc_top_rel11_final_small.png)
 
-The picture shows the top of run release-1.0b (`make pictures`): logic cells in blue, the SRAMs and
-partitions by outline with their signal pins, and the `clk_dfe`, `clk_orx` and `hclk` trees to their
-leaf buffers.
+The picture shows the top of release 1.1 from run rel11-release2b (`make pictures`): logic cells in
+blue, the SRAMs and partitions by outline with their signal pins, and the `clk_dfe`, `clk_orx` and
+`hclk` trees to their leaf buffers.
 
-Release 1.0 is the signed-off design. It is rebuilt from commit 0973bac, as the section on release 1.0
-says, and its figures below come from run release-1.0b. It carries a fault in a crossing of the
-bridge that the section on release 1.0 describes. Release 1.1 adds clock gating for power, mends
-that fault, and is not signed off yet. Its RTL passes the locked testbench, the four-state run and
-the idle clock-edge check, and its partition is signed off in the release build of run
-rel11-release2. The top of that build fails sign-off on three items, one short left by its ECO
-route, one pin 3.7 ps over the slew limit and one crossing that the configuration did not list (now
-listed), and meets every other sign-off item and every own check. The section on release 1.1 gives
-its figures and what is open. Its figures come from run rel11-release2, whose stages ran on the
-commits that `runs/README.rst` names, the last one faaef31.
+Release 1.1 is the signed-off design, at commit dca1480. Both levels pass sign-off and their release
+runs, every own check passes, and `signoff/pending` is empty. Its figures come from run
+rel11-release2b, which took the build of run rel11-release2 (a fresh clone, an empty `build/`, the
+Makefile's thread counts) on from its ECO route through the new ECO mending stage, the final stage,
+the views, `make signoff SIGNOFF_ARGS=--record` and the release runs; `runs/README.rst` names the
+commit of every stage. Later commits change the documents and records only. Release 1.1 adds
+clock gating for power to release 1.0 and mends the bridge fault that the section on release 1.0
+describes. Release 1.0 stays rebuildable from commit 0973bac.
 
 | target | limit | release 1.0 (release-1.0b) | release 1.1 |
 |---|---|---|---|
@@ -32,23 +30,23 @@ commits that `runs/README.rst` names, the last one faaef31.
 | ROT_STAGES | 12 to 16, nearest 24,000 cells | 12 (25,956 cells) | 12 (27,098 cells, run rel11-release2) |
 | partition setup at SS, `clk_orx` | >= 0 ps | +10.1 ps | +22.3 ps (the rotator's first micro-rotation, run rel11-release2) |
 | partition hold, every mode and corner | >= 0 ps | +8.0 ps (shift, FF) | +1.5 ps (shift, FF, `obs_pop` to its input register, run rel11-release2) |
-| top setup at SS | >= 0 ps | +88.7 ps (`orx_data[17]` to its port register) | +108.0 ps (`u_chan1/scan_out[1]` to `scan_out[5]`, sign-off, run rel11-release2, not signed off) |
-| top hold, every mode and corner | >= 0 ps | func +6.9 ps, shift +4.7 ps (both at FF) | func +5.3 ps, shift +5.0 ps (both at FF, sign-off, run rel11-release2) |
-| flat timing, both levels in one session | setup and hold >= 0 ps | met in both modes at SS, TT and FF; worst setup +10.1 ps, worst hold +4.7 ps | met in both modes at SS, TT and FF; worst setup +22.3 ps (partition rotator), worst hold +0.7 ps (shift, FF) (rel11-release2) |
-| insertion delay, `clk_orx`, `clk_dfe`, flat | at most 595 ps | 429.2 ps (`clk_orx`, SS) | 440.3 ps (`clk_dfe`, SS, rel11-release2) |
-| skew per domain, flat | within 100 ps | 56.0 ps `clk_dfe`, 55.3 ps `clk_orx`, 12.2 ps `hclk` (SS) | 66.0 ps `clk_dfe`, 48.3 ps `clk_orx`, 27.4 ps `hclk` (SS, rel11-release2) |
-| hold buffers | under 10% of cell area | 1.43% partition, 6.59% top | 1.34% partition, 8.15% top (8,302 buffers, rel11-release2) |
-| SLVT cells | at most 35% | 10.4% partition, 1.78% top | 13.5% partition, 1.56% top (rel11-release2) |
-| die area, frozen outline | at most 6,927 um2 partition, 113,768 um2 top | 6,926.7 um2; 113,767.7 um2 | 6,926.7 um2; 113,767.7 um2 (rel11-release2) |
+| top setup at SS | >= 0 ps | +88.7 ps (`orx_data[17]` to its port register) | +108.0 ps (`u_chan1/scan_out[1]` to `scan_out[5]`, sign-off, run rel11-release2b) |
+| top hold, every mode and corner | >= 0 ps | func +6.9 ps, shift +4.7 ps (both at FF) | func and shift +5.3 ps (both at FF, `u_capture_writer.write_pair[4]` to `write_data[20]`, sign-off, run rel11-release2b) |
+| flat timing, both levels in one session | setup and hold >= 0 ps | met in both modes at SS, TT and FF; worst setup +10.1 ps, worst hold +4.7 ps | met in both modes at SS, TT and FF; worst setup +22.3 ps (partition rotator), worst hold +0.7 ps (shift, FF) (rel11-release2b) |
+| insertion delay, `clk_orx`, `clk_dfe`, flat | at most 595 ps | 429.2 ps (`clk_orx`, SS) | 440.3 ps (`clk_dfe`, SS, rel11-release2b) |
+| skew per domain, flat | within 100 ps | 56.0 ps `clk_dfe`, 55.3 ps `clk_orx`, 12.2 ps `hclk` (SS) | 66.0 ps `clk_dfe`, 48.3 ps `clk_orx`, 27.4 ps `hclk` (SS, rel11-release2b) |
+| hold buffers | under 10% of cell area | 1.43% partition, 6.59% top | 1.34% partition, 8.15% top (8,302 buffers, rel11-release2b) |
+| SLVT cells | at most 35% | 10.4% partition, 1.78% top | 13.5% partition, 1.56% top (rel11-release2b) |
+| die area, frozen outline | at most 6,927 um2 partition, 113,768 um2 top | 6,926.7 um2; 113,767.7 um2 | 6,926.7 um2; 113,767.7 um2 (rel11-release2b) |
 | utilization at the floorplan | 58% partition, 52% top at the start | 58.0% and 51.9% | 59.8% and 52.8% (run rel11-release) |
-| routing layers | partition M1 to M5, top to M7 | partition M2 to M5, top M2 to M7, no rule broken | the same layers; partition no rule broken, top one M2 short from the ECO (rel11-release2) |
-| static IR drop | 1% partition, 2% top | 0.29% partition; top 1.16% VDD and 1.17% VSS | 0.16% VDD, 0.15% VSS partition; top 0.76% VDD, 0.89% VSS (rel11-release2) |
-| power, sustained workload (sign-off) | top at most 60 mW, partition below 1.71 mW | 1.71 mW a partition, 85.1 mW the top | 0.87 mW a partition, 44.7 mW the top (rel11-release2) |
-| registers clocked in an idle channel | at most 32 | 256 (netlist), 259 (RTL) | 23 in the RTL and in the routed netlists (7 `clk_orx`, 16 `clk_dfe`), each listed in the specification (rel11-release2) |
-| idle power of the block, own script | reported before and after | 57.1 mW (run power-baseline) | 16.3 mW (rel11-release2, same script) |
-| DRC and LVS | clean | clean at both levels | clean at the partition; top DRC clean, LVS one short from the ECO (rel11-release2) |
-| coverage | 90% lines and branches | top 99.8% lines, 99.7% branches; partition 100% | top 99.5% and 99.5% (commit c84fa6e); partition 100% (rel11-release2) |
-| mutants | 85% all, 70% control | top 90% and 85%; partition 93% and 85% | top 90% and 85% (commit c84fa6e); partition 93% and 80% (rel11-release2) |
+| routing layers | partition M1 to M5, top to M7 | partition M2 to M5, top M2 to M7, no rule broken | the same layers, no rule broken at either level (rel11-release2b) |
+| static IR drop | 1% partition, 2% top | 0.29% partition; top 1.16% VDD and 1.17% VSS | 0.16% VDD, 0.15% VSS partition; top 0.76% VDD, 0.89% VSS (rel11-release2b) |
+| power, sustained workload (sign-off) | top at most 60 mW, partition below 1.71 mW | 1.71 mW a partition, 85.1 mW the top | 0.87 mW a partition, 44.7 mW the top (rel11-release2b) |
+| registers clocked in an idle channel | at most 32 | 256 (netlist), 259 (RTL) | 23 in the RTL and in the routed netlists (7 `clk_orx`, 16 `clk_dfe`), each listed in the specification (rel11-release2b) |
+| idle power of the block, own script | reported before and after | 57.1 mW (run power-baseline) | 16.3 mW (rel11-release2b, same script) |
+| DRC and LVS | clean | clean at both levels | clean at both levels (rel11-release2b) |
+| coverage | 90% lines and branches | top 99.8% lines, 99.7% branches; partition 100% | top 99.5% and 99.5% (sign-off, rel11-release2b); partition 100% (rel11-release2b) |
+| mutants | 85% all, 70% control | top 90% and 85%; partition 93% and 85% | top 90% and 85% (sign-off, rel11-release2b); partition 93% and 80% (rel11-release2b) |
 
 ## Release 1.1
 
@@ -74,39 +72,62 @@ keep their values through a reset of their own domain (review row 31), and the c
 `signoff/dpdc_top.toml` say how each value holds. The partition did not change.
 
 Release 1.1 is built by run rel11-release2, a build of the Makefile's stages in a fresh clone from
-an empty `build/` at the Makefile's thread counts, stage by stage, followed by the sign-off runs
-and own checks that `make signoff SIGNOFF_ARGS=--record` makes; `runs/README.rst` names the commit
-of each stage. Signed off: `dpdc_chan` (SIGNOFF PASS, 26 checks, and SIGNOFF PASS under `--release`
-from the project's root, 28 checks). Not signed off: `dpdc_top`, whose sign-off (`--record`) passed
-24 checks and failed four:
+an empty `build/` at the Makefile's thread counts, and run rel11-release2b, which took that build on
+from its ECO route. Its first sign-off of the top (run rel11-release2) failed on one M2 short that
+the ECO route left between a new hold buffer's output net and a kept wire over that pin, one pin
+3.7 ps over the slew limit at SS that the ECO's `repair_design` found and did not mend, and one
+crossing path that the configuration did not list. The crossing is listed now, with the read word
+and error flag whose reason it shares. The top's new ECO mending stage
+(`flow/dpdc_top/eco_mend.tcl`, review row 32) gives the driver of each slew miss a faster flavour of
+the same cell, or else a stronger cell, takes the wires off both nets of each short in the router's
+markers and off every kept net over a pin of a cell that it touches, and routes those nets again.
+In run rel11-release2b it swapped `place4642` to SLVT (278.8 ps against 323.7) and rerouted 13 nets
+in 42 minutes, and the router left only the clock tree rule's markers. `runs/README.rst` gives the
+commit of each stage; the last are e4b3d0e (ECO mending) and 3faa33b (final stage, views and
+`make signoff SIGNOFF_ARGS=--record`), and the release runs ran on commit dca1480.
 
-- routing and LVS: one M2 short between `_37986_` and `net15999`, the net of a shift-mode hold
-  buffer that the ECO added. The ECO route leaves the clock tree rule's markers (about 2,420) that
-  a database read back from a routed one shows, and its pass 2 stopped twice on a pin without an
-  access point (DRT-1231), so it now ends after pass 1 (commit faaef31), and the short was left.
-- electrical: `place4642/Y` at 323.7 ps against the 320 ps slew limit at SS, which the ECO's repair
-  did not mend.
-- crossings: the response gate's enable in `hclk` reads the readout's error flag, a path that the
-  configuration did not list. It is now listed with the read word and error flag, whose reason it
-  shares, and the crossings check then passes on the same layout.
-
-Everything else of the top met its limits in that run: setup +108.0 ps, hold +5.3 ps (func) and
-+5.0 ps (shift) at FF, 44.7 mW on the sustained workload, IR 0.76% and 0.89%, DRC clean, the
-gate-level, equivalence and mutant checks. The own checks passed on it: flat timing in both modes
-at SS, TT and FF, insertion and skew across the hierarchy, scan through all 20 chains, the hand-off
-views, the cell shares, the idle netlist check (23 registers in each idle partition) and the idle
-power (16.3 mW against 57.1 mW). The release run was not made, and `signoff/pending` lists the
-three failing items with their figures.
-
-`runs/img/dpdc_top_rel11_route.png` shows the routed top of that build before its ECO.
+Signed off, run rel11-release2b: `dpdc_chan` (SIGNOFF PASS, 27 checks, and SIGNOFF PASS under
+`--release` from the project's root, 28 checks) and `dpdc_top` (SIGNOFF PASS, 29 checks, and SIGNOFF
+PASS under `--release` from the project's root, 30 checks). The partition's layout
+is that of run rel11-release2, unchanged. The top meets setup by +108.0 ps at SS and hold by
++5.3 ps at FF in both modes, removal by +22.3 ps, IR drop 0.76% (VDD) and 0.89% (VSS), 44.7 mW on
+the sustained workload, no router or DRC violation, LVS clean, and the gate-level, equivalence,
+coverage and mutant checks. The own checks all pass on this layout: flat timing in both modes at SS,
+TT and FF, insertion and skew across the hierarchy, scan through all 20 chains, the hand-off views,
+the cell shares, the idle netlist check (23 registers in each idle partition) and the idle power
+(16.3 mW against 57.1 mW).
 
 Power on the sustained workload, from sign-off: 0.87 mW a partition against 1.71 mW in release
-1.0, and 44.7 mW for the whole block against 85.1 mW (run rel11-release2). An idle partition clocks 23 registers (7 on `clk_orx`, 16 on `clk_dfe`), against 259,
-and the idle clock-edge check (`make check-idle`) shows every one of the 145 gates of the RTL
-closed in an idle window. The idle top still clocks 4,679 registers of 9,212, most of them the
+1.0, and 44.7 mW for the whole block against 85.1 mW (run rel11-release2b). Of that, the top's own
+cells and macros draw 14.9 mW (51.9 mW in release 1.0b), the limits file gives the macros 26.4 mW
+for IR on top of their Liberty power, and the four partitions 3.5 mW. `make power-parts` splits the
+14.9 mW: clock network 4.41 mW (5.44), registers 3.85 (6.43), logic 0.51 (1.00), macros 3.49
+(36.39, clock pins and access), leakage 2.63 (2.62). The clock network is 1,800 tree buffers and
+inverters (379.3 um2, 3.85 mW), 1,191 delay buffers (121.6 um2, 0.44 mW), 133 gates (35.5 um2,
+0.03 mW) and 22 pin buffers (5.8 um2, 0.10 mW); the delay buffers take 0.44 mW of the 37.0 mW
+that the gates save. Of the macros, the two register files' free write clocks draw 3.36 mW. An idle
+partition clocks 23 registers (7 on `clk_orx`, 16 on `clk_dfe`), against 259, and the idle
+clock-edge check (`make check-idle`) shows every one of the 145 gates of the RTL closed in an idle
+window. The idle top still clocks 4,648 registers of the routed netlist, most of them the
 falling-edge SRAM input registers, which load under an enable on the free clock, and the fixed
 reference delay, which is written in every cycle. Run power-baseline gives the figures of release
 1.0 by group and unit (`runs/power-baseline.rst`).
+
+Tools used: OpenROAD 26Q2 with OpenSTA 3.1.0, OpenROAD-flow-scripts as installed in `$FLOW_HOME` with
+its ASAP7 platform, Yosys 0.69 with `read_slang`, Verilator 5.046, Icarus Verilog 13.0, KLayout
+0.30.8, Python 3.11 with NumPy, and `signoff` 1.6d.
+
+To rebuild release 1.1, check out commit dca1480 and run `make signoff SIGNOFF_ARGS=--record` in a
+fresh clone, then `signoff run signoff/dpdc_chan.toml --release` and `signoff run
+signoff/dpdc_top.toml --release` from the project's root. From an empty `build/` on fifteen cores
+that takes about four and a half hours by the stage times of the two runs, most of it the top's
+detailed route (59 minutes), its ECO route (46) and its ECO mending (46), whose router passes each
+cover the whole die. No single build ran from an empty `build/` to the end at commit dca1480: run
+rel11-release2b reused the stages of run rel11-release2 up to the ECO route, whose inputs had not
+changed. The thread counts
+are pinned in the Makefile, since the router's result depends on them. The hand-off views land in
+`build/handoff/dpdc_chan/` and `build/handoff/dpdc_top/`, and `doc/integration.rst` says how to use
+them.
 
 ## Release 1.0
 
@@ -120,13 +141,14 @@ written reason does not hold. A shadow copied then is not used, since that trans
 configuration not valid. Firmware that integrates release 1.0 should not rely on the ERROR of a
 buffer read that overlaps a `clk_dfe` reset.
 
-Release 1.0 is the block as chip integration receives it. Its figures come from run release-1.0b, a
+Release 1.0 was the block as chip integration received it until release 1.1. Its figures come from run release-1.0b, a
 `make signoff SIGNOFF_ARGS=--record` on commit a9c1b3f that rebuilt the partition from its ECO stage
 and the top from its floorplan on the build of run release-1.0, a `make signoff` from an empty build.
 It built every hand-off view of both levels. The top's sign-off in that run failed only because the
 row of the item that it closed was still listed. With the rows removed (commit ec3af34), the top's
 sign-off was run again on the same build and passed. Later commits change the documents, records and
-pictures only. The two hand-off folders are the content of release 1.0 for chip integration.
+pictures only. The two hand-off folders of that build were the content of release 1.0 for chip
+integration.
 
 Signed off: `dpdc_chan` (SIGNOFF PASS, 26 checks, and SIGNOFF PASS under `--release`, 28 checks) and
 `dpdc_top` (SIGNOFF PASS, 28 checks, and SIGNOFF PASS under `--release`, 30 checks). Open: nothing
@@ -148,24 +170,20 @@ the layout pictures of `runs/img/`.
 ## What is closed and what is open
 
 Closed for release 1.1: the specification, interface and review table with the gates (review rows
-23 to 31), and the rules that a testbench needs (configuration timing, decode cycle, bounds on wait
+23 to 32), and the rules that a testbench needs (configuration timing, decode cycle, bounds on wait
 states, the start rule's settle margin); the RTL with its 145 clock gates and the readout's error
 flag and applied copy held through their own reset; the locked testbench with its new reset case,
-passing (16 runs, capture rate 256 cycles); the four-state reset simulation; the idle clock-edge check, which also
-fails as it must with one gate held open; coverage and mutants at their bars; the partition of the
-release build from synthesis to signed-off GDS with its hand-off views and its release run; the
-top's crossings, with every path listed and a true reason for each; the
-power baseline of release 1.0; one treatment of the clock gates in every own timing session
+passing (16 runs, capture rate 256 cycles); the four-state reset simulation; the idle clock-edge
+check, which also fails as it must with one gate held open; coverage and mutants at their bars; both
+levels from synthesis to signed-off GDS with their hand-off views and release runs; the top's
+crossings, with every path listed and a true reason for each; the power baseline of release 1.0 and
+the power of release 1.1 by part; one treatment of the clock gates in every own timing session
 (`flow/common/gate_views.tcl`, review row 28), with the constraint check shown failing on a port
 left without a constraint; the top's clock tree with no SRAM on a gated leaf and its falling-edge
-banks balanced on their edge (review row 29); one SPEF per level in the hand-off.
+banks balanced on their edge (review row 29); one SPEF per level in the hand-off; every own check on
+the signed-off layout.
 
-Open, and listed in `signoff/pending` with their figures: the top's M2 short from the ECO route
-(routing and LVS) and its one slew miss, so the top of release 1.1 is not signed off and its
-release run was not made. The own checks that need the top's layout passed on the layout of run
-rel11-release2, and they must be run again on the layout that mends those items. Release 1.0 stays
-signed off at commit 0973bac and is the design that chip integration should take until then, with
-the bridge fault that the section on release 1.0 describes.
+Open: nothing that sign-off or the own checks judge; `signoff/pending` is empty.
 
 Also noted, and not a sign-off item:
 
@@ -178,7 +196,7 @@ Also noted, and not a sign-off item:
 - The falling-edge SRAM input registers (about 2,500 flops) take every `clk_dfe` edge while idle.
   Their address and data load only for an access, so they do not toggle, but their clock pins still
   draw power. A gate for them would need the access enable a cycle earlier.
-- Mutants that survive the locked bench. At the top (commit c84fa6e): `pop_middle[2]` inverted in
+- Mutants that survive the locked bench. At the top (sign-off of run rel11-release2b): `pop_middle[2]` inverted in
   the capture writer's committed count, `!start_last` stuck at 1 in a partition's start edge,
   `u_reset_orx.stage2` never reset, `phase == PHASE_BRIDGE_START` stuck at 1 in the bridge's write
   flag, the reference window's `!loop_zero` stuck at 1 in the delay line's read enable (a read that
@@ -189,26 +207,28 @@ Also noted, and not a sign-off item:
   accept, and `start_last` stuck at 0 in the start edge. The bench is locked, so no test was added;
   both mutation checks pass their bars.
 - The ECO route's markers are the clock tree rule's doubled spacing, and `runs/eco-markers.rst`
-  says why they broke no rule of the kit in release 1.0. Release 1.1's top shows about 2,420 of
-  them, and sign-off's routing check, which holds those nets to the LEF's spacing, and its DRC
-  found none of them to break a rule (run rel11-release2). The ECO places its new cells with a site of room on either
-  side and routes the nets without wires in two passes. A marker between signal nets is listed in
-  its report and left to sign-off's routing, DRC and LVS checks, and only a router stop makes the
-  stage route the whole level again from its guides, which at the top kept the markers through
-  every pass. The partition repairs hold to 1 ps in its ECO (`flow/dpdc_chan/eco.tcl`), and its
+  says why they broke no rule of the kit in release 1.0. Release 1.1's top shows 2,421 of them
+  after its ECO mending, and sign-off's routing check, which holds those nets to the LEF's spacing,
+  and its DRC found none of them to break a rule (run rel11-release2b). The ECO places its new cells
+  with a site of room on either side and routes the nets without wires in two passes. A marker
+  between signal nets is listed in its report, and only a router stop makes the stage route the
+  whole level again from its guides, which at the top kept the markers through every pass. At the
+  top, the mending stage then reroutes the nets of each short in the router's markers, with every
+  kept net over their cells' pins. It looks for kept wires over pins only at the cells that it
+  touches, not at every cell that the ECO placed, and it routes once: a short that its own route
+  left would be listed in its report and judged by sign-off only. The partition repairs hold to 1 ps in its ECO (`flow/dpdc_chan/eco.tcl`), and its
   signed-off layout is its route stage's, with no hold buffer from the ECO.
 - The partition's worst hold is +1.5 ps in shift mode at FF, from the input `obs_pop` to its
   register (run rel11-release2), under the 4 ps that the top's ECO keeps.
-- The top holds 8,302 hold buffers in run rel11-release2, 8.15% of its cell area against the 10%
+- The top holds 8,302 hold buffers in run rel11-release2b, 8.15% of its cell area against the 10%
   limit (5,438 and 6.59% in release 1.0b). The clock tree stage added 3,385 of them (1,237 in
   release 1.0b) and the shift-mode hold stage 4,584, for the gated subtrees.
-- The top's flat shift-mode hold at FF is +0.7 ps (run rel11-release2), the thinnest margin of the
-  block, and the partition's own is +1.5 ps.
-- `tests/idle/power_groups.py` cannot split the sign-off power of release 1.1 by part: it charges
-  each SRAM's clock pin on every `clk_dfe` edge when the table gives no pin activity, which is more
-  than a gated SRAM draws, and it stops there. The idle power check passes it the simulated pin
-  activity and is not affected. The power by part on the sustained workload was therefore not
-  measured.
+- The top's flat shift-mode hold at FF is +0.7 ps (run rel11-release2b), the thinnest margin of the
+  block, and the partition's own is +1.5 ps. Sign-off reads the top's hold at +5.3 ps, since it
+  times the partitions by their views.
+- Sign-off's power table gives no macro pin activity, so `make power-parts` keeps each SRAM's clock
+  pin and access power as one group on the sustained workload; the idle power check passes the
+  simulated pin activity and splits them.
 - The SDC sets no `set_max_transition -clock_path`, so no own clock-slew check is run; sign-off's
   limit of 60 ps at the registers' clock pins applies.
 
@@ -234,11 +254,12 @@ Tools needed: OpenROAD and OpenROAD-flow-scripts (`$FLOW_HOME`) with the ASAP7 p
 |---|---|
 | `make -j4 ci` | the test command: lock, design, bench and coverage checks of both levels, mutants of the top, the idle clock-edge check on the RTL, the partition through global placement with its constraint and supply checks, the early sign-off of both levels, and the floorplan and scan check |
 | `make place-dpdc_chan`, `make place-dpdc_top` | synthesis and placement of one level |
-| `make eco-dpdc_chan`, `make eco-dpdc_top` | the post-route ECO of one level: repair of each mode on the routed database to the level's ECO margins, then routing of the nets that it changed only |
+| `make eco-dpdc_chan`, `make eco-dpdc_top` | the post-route ECO of one level: repair of each mode on the routed database to the level's ECO margins, then routing of the nets that it changed only; at the top, the final stage first runs the ECO mending stage (`flow/dpdc_top/eco_mend.tcl`) on its result |
 | `make views-dpdc_chan`, `make views-dpdc_top` | a routed level and its hand-off views (GDS, LEF, Liberty per corner, netlist, one SPEF, SDC of both modes, hold-buffer report) in `build/handoff/LEVEL/` |
 | `make own-checks` | the project's checks: four-state reset, scan shift, insertion and skew, flat timing, hold-buffer and SLVT shares, the hand-off views as an integrator loads them, the idle clock edges on RTL and netlists, the idle power, and the self-test in which each check fails on a bad input |
 | `make check-idle` | the idle clock-edge check on the RTL, run once as it is and once with one gate held open, which must fail |
 | `make power-idle` | the idle power of the routed netlists at TT with their parasitics (`tests/idle/power.sh`) |
+| `make power-parts` | the top's sign-off power on the sustained workload by group, unit, clock network part and macro (after `make signoff`) |
 | `make signoff` | every level from a clean checkout to GDS, ECOs included, then `signoff` on each level and the project's own checks; `SIGNOFF_ARGS=--record` records the figures in `runs/signoff.csv`; the release run, `signoff run signoff/LEVEL.toml --release`, follows on the same build |
 | `make synth-units` | cells per unit from a synthesis that keeps the hierarchy (after `make synth-dpdc_chan synth-dpdc_top`) |
 | `make pictures` | the layout pictures of both final databases in `build/pictures/` |
