@@ -216,7 +216,9 @@ Also noted, and not a sign-off item:
   top, the mending stage then reroutes the nets of each short in the router's markers, with every
   kept net over their cells' pins. It looks for kept wires over pins only at the cells that it
   touches, not at every cell that the ECO placed, and it routes once: a short that its own route
-  left would be listed in its report and judged by sign-off only. The partition repairs hold to 1 ps in its ECO (`flow/dpdc_chan/eco.tcl`), and its
+  left would be listed in its report and judged by sign-off only. It reads the ECO route's marker
+  file, which the ECO route writes only when it routes; a missing file stops the stage, but a stale
+  one from an earlier build in the same `build/` would be read. The partition repairs hold to 1 ps in its ECO (`flow/dpdc_chan/eco.tcl`), and its
   signed-off layout is its route stage's, with no hold buffer from the ECO.
 - The partition's worst hold is +1.5 ps in shift mode at FF, from the input `obs_pop` to its
   register (run rel11-release2), under the 4 ps that the top's ECO keeps.
